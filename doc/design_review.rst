@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and reviewed again
+later from the same material. Each finding below was worked through a concrete case. The fix is part of the
+specification, and the test or run named in the last column covers it. Runs of the testbench are named by their
+plusargs (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A fill's last row ends inside a padded word (64 rows, 2,032 bytes, row 63 at pointer 20 with 60 nonzeros). A
+       pop of at most two words leaves padding and a nonzero pointer, so the next fill is shifted. A last row that
+       waits for three words hangs when the next buffer is empty.
+     - serious
+     - Queue entries carry their fill and a last-row flag. A row issues when ``ceil((ptr+count)/32)`` words are
+       present. The last row pops that many words (0 to 3) and loads the pointer with 0.
+     - ``test=pointer``: last rows ending at every pointer value, next buffer empty and full
+   * - DR-2
+     - The workload counted cycles spent waiting for the DMA, which is slower than the drain, so back-to-back fills
+       reached only 800 to 900 rows per kilocycle whatever the pipeline did.
+     - serious
+     - ``CTRL.ENABLE`` starts draining. The workload fills both buffers first and measures between the first and the
+       eighth tile-ready event, less the cycles with both tiles held.
+     - ``test=workload``, figure ``rows_per_kcycle``, goal 990
+   * - DR-3
+     - A value read issued only beside a bitmap read starves above 50% density: at 100% each row needs two words, and
+       with a bitmap queue of four the fourth row waits for a word that is never fetched.
+     - serious
+     - Bitmap and value reads are two independent streams, each on its own queue's credit.
+     - ``test=density``: 75% and 100% fills at 0.667 and 0.5 rows per cycle
+   * - DR-4
+     - A fill that ends in bitmap beats is still being written from the staging register after ``dma_last``, while
+       the fetch already reads the same single-port bitmap macro.
+     - serious
+     - A buffer counts as full only when the staging register and the write pipeline are empty.
+     - ``test=fills``: fills that end with bitmap beats, drain enabled
+   * - DR-5
+     - A malformed fill (63 value words for 64, 65 words, 65 bitmap beats, 80 rows) hangs the drain or shifts every
+       later fill, and nothing reports it.
+     - serious
+     - The ingress counts beats and set bits, checks each fill, drops beats past capacity, and discards a bad fill
+       with a sticky error bit and a count. All-zero fills carry no value words.
+     - ``test=fills``: malformed fills, each followed by a good fill
+   * - DR-6
+     - A synchronous reset does not reach registers whose clock gate is closed. With both tiles held, the pipeline
+       keeps a stale row through ``rst_n`` and writes it after the reset.
+     - serious
+     - ``wdu_clock_gate`` ORs the synchronized reset into its enable.
+     - ``test=reset``: reset with both tiles held and the pipeline stalled
+   * - DR-7
+     - After one domain's reset alone the two copies of the control register differ, and an APB write that waits for
+       ``clk`` stalls the bus while ``rst_n`` is held.
+     - serious
+     - APB writes complete on ``pclk``. The control set is sent again in every handshake round, and ``dma_ready``
+       stays 0 after a ``clk`` reset until it has landed.
+     - ``test=reset``: each reset alone, then readback and a fill
+   * - DR-8
+     - Output budgets of 379, 514 and 469 ps left out the port register's clock to output and its offset from the
+       mean arrival.
+     - serious
+     - Budgets restated with 95 ps of clock to output and 45 ps of offset, about 240 ps of wire after the DMA output
+       register.
+     - Placement and sign-off timing of every port group
+   * - DR-9
+     - M6 and M8 both run horizontally, so via stacks from M6 to M8 cannot exist, and any way down from M8 puts metal
+       on M7, where the activation bus used 86% of a 55 um band.
+     - serious
+     - M8 reaches M5 straps through stacked vias, with no M7 straps. The band is widened to about 80 um, the stacks in
+       it stand on every other M5 strap, and the drop at its middle is checked.
+     - Global-route congestion map of the band, IR map
+   * - DR-10
+     - A macro read (240 ps derated) followed by a 64-bit popcount and a 7-bit add is about 40 ps over one cycle at SS.
+     - moderate
+     - The popcount has its own stage, F2, before the bitmap queue, and a row takes seven cycles.
+     - Placed timing at SS
+   * - DR-11
+     - A port completes a transfer in the cycle its reset asserts, because the ready flop clears only at the next edge.
+     - moderate
+     - The reset is synchronized on assertion as well (RR-4), and the ready outputs are 0 from the first cycle in
+       reset, which is the same cycle in which the logic behind them is cleared.
+     - ``test=reset``: reset asserted in each cycle of a DMA burst and of an APB access
+   * - DR-12
+     - The delay from ``tile_release`` to the next tile write was not fixed. Three extra cycles a tile give 977 rows
+       per kilocycle.
+     - moderate
+     - The release clears the tile's ready flop directly, and the next write follows one cycle later.
+     - ``test=workload``
+   * - DR-13
+     - A read of a tile that is not ready, or after an early release, meets a write in one single-port macro.
+     - moderate
+     - Such a read returns zeros with ``tile_rd_valid``, never reaches the macros, and sets an error bit.
+     - ``test=tiles``: tile-port protocol errors
+   * - RR-1
+     - The array sends its last read of a tile together with the tile's release. The read reaches the macro in the
+       next cycle, in which the plan let the first row of the next fill be written into the same macro.
+     - serious
+     - A read in the release cycle is served. The write side waits while a read of its tile is in the macro access
+       stage, so the next write follows one cycle later.
+     - ``test=tiles``: release in the cycle of the last read, with rows waiting
+   * - RR-2
+     - With very sparse fills the value stream finishes both buffers and starts again on buffer 0, whose bitmaps are
+       still draining, and reads the old fill's word as the next fill's first word.
+     - serious
+     - A pending flag per buffer and per stream, set when a fill becomes full and cleared when that stream finishes
+       it. A stream starts a buffer only on its own flag.
+     - ``test=fills``: sparse fills back to back
+   * - RR-3
+     - A 64-row fill with one nonzero weight in row 63 ends with a value beat right after its last bitmap beat. A check
+       made when ``dma_last`` is accepted sees a popcount of 0 and discards a good fill.
+     - serious
+     - The check is made after the last staged bitmap has been counted, and ``dma_ready`` is 0 from ``dma_last`` until
+       then.
+     - ``test=fills``: the sparse fill with its value beat right after the last bitmap beat
+   * - RR-4
+     - ``rst_n`` asserted asynchronously in mid-traffic drops ``dma_ready`` inside the DMA's setup window, so its
+       flops can disagree about a beat. ``apb_pready`` has the same fault with ``presetn``.
+     - serious
+     - Both resets are synchronized on assertion and release, and the ready gates and register resets take the
+       clocked signal. The minimum reset length includes the synchronizer.
+     - ``test=reset``: reset asserted in each cycle of a DMA burst and of an APB access

@@ -1,0 +1,324 @@
+Avarua-WDU specification
+========================
+
+Avarua-WDU is the bitmap-sparse weight decompression unit of one NPU compute cluster. The cluster DMA writes
+compressed weight fills into two ping-pong buffers. The unit expands each 64-entry row into a dense 64-byte row and
+writes it into a double-buffered tile store, which the matrix array reads at 512 bits per cycle. The cluster's
+544-bit activation bus crosses the block from north to south through two register ranks.
+
+The block is built on ASAP7 at 1.1 GHz (909 ps) at the slow corner (SS, 0.63 V, 100 C). It holds about 48,000
+standard cells and ten SRAM macros, and is implemented as one flat level, ``wdu``. What is seen at the ports and
+registers is given in the interface chapter. This chapter gives the internal organization, floorplan, clocking,
+power and test structure, and derives the main sizes and margins.
+
+Data format
+-----------
+
+A fill holds ``T`` whole tiles (``T`` from 1 to 4), that is ``64T`` rows. Each row has a 64-bit bitmap, and the
+nonzero bytes (FP8 or INT8, which the unit does not interpret) are packed in row order and bit order within a row,
+contiguously across rows and tiles, from byte 0 of value word 0. A value word is 32 bytes and the last word of a fill
+is padded. A fill therefore holds at most 256 rows and 8,192 nonzero bytes, which is 256 rows at 50% mean density or
+128 rows at 100%.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 14 52
+
+   * - Unit
+     - Module
+     - Instance
+     - Function
+   * - DMA ingress
+     - ``wdu_ingress``
+     - ``u_ingress``
+     - Accepts beats, stages bitmap beats (one macro word a cycle), writes value words, checks each fill, selects the
+       buffer to fill
+   * - Buffer bank
+     - ``wdu_buffers``
+     - ``u_buffers``
+     - Six SRAM wrappers with write and read steering
+   * - Fetch
+     - ``wdu_fetch``
+     - ``u_fetch``
+     - Reads the draining buffer as two independent streams into the bitmap queue and the value queue
+   * - Realign
+     - ``wdu_realign``
+     - ``u_realign``
+     - Byte pointer, word-pop decision and a 96-to-64-byte rotator over the three head value words
+   * - Popcount
+     - ``wdu_popcount``
+     - ``u_popcount``
+     - Parallel prefix popcount giving 64 scatter indices
+   * - Expansion
+     - ``wdu_expand``
+     - ``u_expand``
+     - Six-level expansion network with zero fill
+   * - Tile store
+     - ``wdu_tile_store``
+     - ``u_tiles``
+     - Two tiles of 64 rows in four macros, write side, read port, tile states
+   * - Register block
+     - ``wdu_regs``
+     - ``u_regs``
+     - APB slave on ``pclk``, control and status crossings
+   * - Activation pipe
+     - ``wdu_act_pipe``
+     - ``u_act``
+     - Two ranks of 544 flops with no reset and no enable
+
+SRAMs, clock gates, synchronizers and reset synchronizers stand behind wrappers (``wdu_sram_256x64``,
+``wdu_sram_256x128``, ``wdu_sram_64x256``, ``wdu_clock_gate``, ``wdu_sync``, ``wdu_reset_sync``).
+
+Pipeline
+--------
+
+A row passes seven stages from the read of its bitmap to its write into the tile store.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - F0
+     - Read issue. A bitmap read is issued whenever the bitmap queue has credit and the fill has rows left. A value
+       word read is issued whenever the value queue has credit and the fill has words left.
+   * - F1
+     - Macro access. The value queue is written at the end of F1.
+   * - F2
+     - Popcount of the bitmap, then the bitmap queue is written with the bitmap, its count and the last-row flag.
+   * - R
+     - Pointer update, word-pop decision, rotation of the three head value words, prefix indices.
+   * - E1
+     - Expansion levels 1 to 3.
+   * - E2
+     - Expansion levels 4 to 6 and zero fill.
+   * - W
+     - Write into the tile store.
+
+The bitmap stream and the value stream are independent, so the value stream runs ahead of the bitmaps at any
+density. Each stream keeps, for each buffer, a pending flag that is set when a good fill becomes full and cleared
+when that stream has finished the fill. A stream starts a buffer only on its own flag, and a buffer is free for the
+DMA when both flags are clear. Every queue entry carries the fill it belongs to.
+
+In R, a row issues when the words that it needs, ``ceil((ptr + count) / 32)``, are in the value queue. A row that is
+not its fill's last pops ``floor((ptr + count) / 32)`` words (0, 1 or 2) and leaves ``ptr`` at
+``(ptr + count) mod 32``. The last row of a fill pops ``ceil((ptr + count) / 32)`` words (0 to 3), which discards the
+padding, and loads ``ptr`` with 0. The pointer accumulate, the word-pop decision and the select fanout complete in
+one cycle. The rotator is driven from a registered and replicated copy of the pointer, and its 64-byte output is
+registered together with the bitmap and the prefix indices.
+
+A row whose W stage cannot write, because the write tile is still held by the array, holds R, E1 and E2 through
+their clock gates.
+
+The value queue depth ``VQ_DEPTH`` is the sizing parameter of the block (6 to 8 entries). It is set at the first
+synthesis to the value whose cell count is nearest 48,000.
+
+Throughput
+~~~~~~~~~~
+
+A row at density ``d`` needs ``64d`` value bytes, and the value stream delivers one 32-byte word per cycle. The rate
+is therefore one row per cycle up to 50% density and ``0.5 / d`` rows per cycle above it (0.667 at 75%, 0.5 at
+100%). The move from one fill to the next and from one tile to the next costs no cycle when the next fill is in its
+buffer and the next tile is free. A full fill at 50% density is 320 beats, and bitmap beats are taken at most one in
+four cycles, so the DMA port is slower than the drain and the rate is stated from filled buffers.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 14 22 12
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+     - Power
+   * - ``u_buffers/u_bitmap0``, ``u_bitmap1``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - Bitmaps of buffer 0 and 1
+     - 2 mW each
+   * - ``u_buffers/u_value_lo0``, ``u_value_hi0``, ``u_value_lo1``, ``u_value_hi1``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - Value words, bytes 0 to 15 and 16 to 31
+     - 4 mW each
+   * - ``u_tiles/u_tile0_lo``, ``u_tile0_hi``, ``u_tile1_lo``, ``u_tile1_hi``
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - Tile rows, bytes 0 to 31 and 32 to 63
+     - 5 mW each
+
+All ten macros are single-port with one cycle of read latency, and their area is 13,250 um2. Their pins lie on one
+edge, on M4. The Liberty views are typical only (clock to output 218 ps, setup and hold 50 ps), so they carry a 10%
+derate and every figure that rests on them is an estimate. The project models each macro in its own behavioural
+model, because the kit ships only an empty model of the 64x256 macro and its other models OR their writes.
+
+A buffer is written only while it is being filled and read only while it drains. A tile's macros are written only
+while the tile is being filled. A read of a tile that is not ready never reaches its macros. A read requested in the
+cycle in which its tile is released reaches the macro in the next cycle, and the write side waits one cycle for it
+before it writes the first row of the next fill. No macro therefore sees a read and a write in one cycle.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 909 ps
+     - Everything but the register block
+   * - ``pclk``
+     - 10 ns
+     - Register block, asynchronous to ``clk``
+
+The functional mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0. The scan shift mode ``shift`` holds both at 1
+and runs both clocks at 10 ns. Setup uncertainty is 30 ps and hold uncertainty 10 ps on every clock in both modes.
+Timing is signed off at SS with 5% OCV, and hold also at FF.
+
+Each reset is synchronized to its own clock by two flops, both when it is asserted and when it is released. An
+asynchronously asserted reset would drop ``dma_ready`` or ``apb_pready`` at any point of the cycle, inside the setup
+window of the logic that samples it. All other registers use the synchronized reset synchronously, because no ASAP7
+scan flop has an asynchronous clear. ``wdu_clock_gate`` ORs the synchronized reset into its enable, so that a reset
+also reaches registers whose gate is closed. In test mode the synchronizers are bypassed and the reset ports act
+directly.
+
+The control set (``CTRL.ENABLE``) crosses from ``pclk`` to ``clk`` by a four-phase request and acknowledge handshake
+that repeats without end. Each round sends the current value again, so either side recovers from a reset of the
+other without help, and ``dma_ready`` stays 0 after a ``clk`` reset until the first round has landed. Status and
+counters cross from ``clk`` to ``pclk`` the same way, as snapshots. One round takes at most two synchronizer delays
+on each side plus one cycle of each clock, about 50 ns, which sets the 300 ns bound given in the interface chapter
+with margin for a round in progress.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A reset takes effect at the second rising edge at which it is sampled low, and every register of its domain is
+cleared in the first cycle in reset. The other domain needs no clearing, because the handshakes recover on their
+own. Four cycles of the domain's own clock therefore cover the synchronizer, one cycle in reset and one cycle of
+margin for a reset edge that falls inside the synchronizer's setup window.
+
+Floorplan
+---------
+
+The core is a rectangle within 1.2:1 at 48% starting utilization, fixed at RTL freeze. Data flows from west to east
+and the activation bus from north to south.
+
+::
+
+   north (act_in, M5 and M7)
+   +----+-------+----+-------+--------+-------------------+---------+----+
+   |    |       |    |       |        | rank 1            |         |    |
+   | W  | BUF 0 | ch | BUF 1 | fetch  | realign, popcount,| TILE    | E  |
+   | IO | (MY)  |    | (MY)  | queues | expansion         | column  | IO |
+   |    |       |    |       |        | activation band   | (MY)    |    |
+   |    |       |    |       |        | rank 2            |         |    |
+   +----+-------+----+-------+--------+-------------------+---------+----+
+   south (act_out, M5 and M7)
+
+All ten macros are mirrored (MY), so their pins face east towards the logic that reads them. Read paths are then
+short, and write data crosses over the macros on M6. Buffer 0 (``u_bitmap0``, ``u_value_lo0``, ``u_value_hi0``,
+210 um stacked) forms the western column and buffer 1 the second, each with a pin channel of about 13 um east of
+it. The four tile macros form one column at the east side (187 um stacked, ``tile0_lo``, ``tile1_lo``, ``tile0_hi``,
+``tile1_hi`` from north to south, so each half's read mux is local), with a 13 um channel east of it for the
+read-port registers. The channels in front of macro pins carry soft placement blockages.
+
+Pins are placed by interface: DMA, APB, clocks, resets and scan on the west edge, the tile read port on the east
+edge, ``act_in`` on the north edge and ``act_out`` on the south edge, both inside the activation band.
+
+Sizes
+~~~~~
+
+The core area follows from the macro area and the synthesized cell area at 48% utilization. With the first estimate
+of 6,500 um2 of cells it is (13,250 + 6,500) / 0.48 = 41,100 um2, about 190 um by 216 um. The first synthesis
+replaces the estimate, and the outline recorded in the runs is the one frozen.
+
+The activation band is about 80 um wide over the realign and expansion logic and the west part of the tile column.
+M7 has a pitch of 64 nm, so the band holds 1,250 vertical tracks, about 940 after the router's 25% reserve, against
+544 wires. The power stacks in the band stand on every other M5 strap and each blocks about three M7 tracks. M5
+carries overflow. No other long signal uses M7 in the band, and the decompressor's west-to-east buses use M4 and M6.
+Signals stay on M1 to M7, and M8 and M9 carry power only.
+
+Rank 1 of the activation pipe is placed within 10 um of the north edge and rank 2 within 10 um of the south edge, so
+the wires between them run the height of the block in one cycle.
+
+Power grid
+----------
+
+M1 and M2 carry the cell rails, M5 (vertical) and M6 (horizontal) carry straps, and M8 (horizontal) and M9
+(vertical) carry the top straps that form the block's supply pins. M6 and M8 run the same way, so M8 reaches the
+grid through stacked vias (V5 to V7, with small M6 and M7 landings) where it crosses M5 straps. There are no M7
+straps. Each macro's M4 rails are joined by M5 straps over it.
+
+The static drop limit is 2% of the supply (12.6 mV at 0.63 V) on each rail, at SS, with 4 mW for each 256x128
+macro, 5 mW for each 64x256 and 2 mW for each 256x64 (40 mW of macros in all), beside the logic's own power from
+the workload. The limit is the block's own share. The chip's grid above the block pins has its own share, because
+the drops of the two levels add.
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the west edge. Flops and clock buffers are LVT. The macros' clock pins are taken
+from a branch about 60 ps ahead of the registers, which covers their 50 ps hold time without hold buffers and adds
+that time to the read paths. Registers on port paths at all four edges must lie within 45 ps (5% of the period) of
+the mean arrival, and clock-pin slew at TT stays under 60 ps. Because the macros are clocked early, every port path
+starts or ends at a flop, never at a macro pin.
+
+Clock gates (``ICGx*_ASAP7_75t_L``, test enable on ``scan_en``) gate the value queue entries, the realign,
+expansion and tile-write registers and the register block. The activation ranks are not gated.
+
+Scan
+----
+
+The block has full scan in sixteen chains. Chains 0 to 14 hold the ``clk`` flops (about 450 each) and chain 15 the
+``pclk`` flops, so no chain crosses a clock domain and no lockup latch is needed. Flops are swapped to ``SDFH``
+after the floorplan and stitched by location after the first global placement. ``SDFH`` has only an inverted output,
+so the chains invert. The reset synchronizers and the first stage of every synchronizer are left out of the chains.
+
+Timing budgets
+--------------
+
+One cycle is 909 ps, less 30 ps of uncertainty and 5% OCV.
+
+An SRAM read gives data 240 ps after its clock (218 ps derated by 10%, an estimate because the view is typical
+only), so a path from a macro to a queue register has about 600 ps for wire and two mux levels, and no arithmetic.
+For this reason the bitmap popcount has a stage of its own (F2) after the macro access. The pointer loop (add,
+compare against the words present, pop, and the enable fanout to the queue) is the tightest loop and must close at
+placement with its fanout duplicated.
+
+Port delays count from the mean clock arrival at the registers, so the insertion delay cancels. A port register's
+own offset from the mean (at most 45 ps) and its clock to output (about 95 ps derated for ``SDFHx1``) do not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Output: wire after the register
+     - Input: wire before the register
+   * - DMA
+     - 500 ps
+     - 909 - 500 - 30 - 45 - 95 = 239 ps
+     - 909 - 500 - 30 = 379 ps, less setup and offset
+   * - Activation
+     - 410 ps
+     - about 315 ps after OCV
+     - 469 ps, less setup and offset
+   * - Tile read
+     - 365 ps
+     - 909 - 365 - 30 - 45 - 95 = 374 ps, about 370
+     - 514 ps, less setup and offset
+
+Threshold voltages
+------------------
+
+LVT is the base flavour. SLVT is used only by timing repair on combinational cells and stays at or below 25% of all
+cells, for the chip's leakage budget. RVT may be used where slack allows.
