@@ -1,0 +1,223 @@
+module wdu_tile_store (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+
+  input  logic         row_valid,
+  input  logic [511:0] row_data,
+  output logic         row_ready,
+
+  input  logic         tile_rd_en,
+  input  logic [6:0]   tile_rd_addr,
+  output logic         tile_rd_valid,
+  output logic [511:0] tile_rd_data,
+  output logic [1:0]   tile_ready,
+  input  logic [1:0]   tile_release,
+
+  output logic [15:0]  read_error_count,
+  output logic [15:0]  release_error_count,
+  output logic [31:0]  row_count
+);
+
+  logic         write_fire;
+  logic         write_tile_q;
+  logic [5:0]   write_row_q;
+  logic         tile_full;
+  logic [1:0]   tile_ready_q;
+  logic [1:0]   release_valid;
+  logic [1:0]   release_error;
+
+  logic         request_tile;
+  logic         request_allowed;
+  logic         request_error;
+  logic         access_valid_q;
+  logic         access_error_q;
+  logic         access_tile_q;
+  logic [5:0]   access_row_q;
+  logic         response_valid_q;
+  logic         response_allowed_q;
+  logic         response_tile_q;
+
+  logic [1:0]   read_select;
+  logic [1:0]   write_select;
+  logic [1:0]   macro_enable;
+  logic [5:0]   macro_address [2];
+  logic [255:0] read_data_lo [2];
+  logic [255:0] read_data_hi [2];
+  logic [511:0] response_data;
+  logic         output_enable;
+  logic         output_clk;
+  logic         output_valid_q;
+  logic [511:0] output_data_q;
+
+  logic [15:0]  read_error_count_q;
+  logic [15:0]  release_error_count_q;
+  logic [31:0]  row_count_q;
+
+  // write side
+  // a read of the write tile in its macro cycle holds the write, which covers a
+  // read requested together with the release of that tile
+  assign row_ready = !reset
+                  && !tile_ready_q[write_tile_q]
+                  && !(access_valid_q && access_tile_q == write_tile_q);
+  assign write_fire = row_valid && row_ready;
+  assign tile_full = write_fire && write_row_q == 6'd63;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_tile_q <= 1'b0;
+      write_row_q <= 6'd0;
+    end else if (write_fire) begin
+      write_row_q <= write_row_q + 6'd1;
+      if (write_row_q == 6'd63) begin
+        write_tile_q <= !write_tile_q;
+      end
+    end
+  end
+
+  // tile states, the ready flops are the port registers
+  assign release_valid = reset ? 2'b00 : tile_release & tile_ready_q;
+  assign release_error = reset ? 2'b00 : tile_release & ~tile_ready_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tile_ready_q <= 2'b00;
+    end else begin
+      for (int t = 0; t < 2; t++) begin
+        tile_ready_q[t] <= (tile_ready_q[t] && !release_valid[t]) || (tile_full && write_tile_q == t[0]);
+      end
+    end
+  end
+
+  assign tile_ready = tile_ready_q & {2{!reset}};
+
+  // read request, judged by the ready flop in the request cycle
+  assign request_tile = tile_rd_addr[6];
+  assign request_allowed = tile_rd_en && !reset && tile_ready_q[request_tile];
+  assign request_error = tile_rd_en && !reset && !tile_ready_q[request_tile];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      access_valid_q <= 1'b0;
+      access_error_q <= 1'b0;
+      response_valid_q <= 1'b0;
+      response_allowed_q <= 1'b0;
+    end else begin
+      access_valid_q <= request_allowed;
+      access_error_q <= request_error;
+      response_valid_q <= access_valid_q || access_error_q;
+      response_allowed_q <= access_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    access_tile_q <= request_tile;
+    access_row_q <= tile_rd_addr[5:0];
+    response_tile_q <= access_tile_q;
+  end
+
+  // macro steering
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      read_select[t] = access_valid_q && access_tile_q == t[0];
+      write_select[t] = write_fire && write_tile_q == t[0];
+      macro_enable[t] = read_select[t] || write_select[t];
+      macro_address[t] = write_select[t] ? write_row_q : access_row_q;
+    end
+  end
+
+  wdu_sram_64x256 u_tile0_lo (
+    .clk        (clk),
+    .enable     (macro_enable[0]),
+    .write      (write_select[0]),
+    .address    (macro_address[0]),
+    .write_data (row_data[255:0]),
+    .read_data  (read_data_lo[0])
+  );
+
+  wdu_sram_64x256 u_tile0_hi (
+    .clk        (clk),
+    .enable     (macro_enable[0]),
+    .write      (write_select[0]),
+    .address    (macro_address[0]),
+    .write_data (row_data[511:256]),
+    .read_data  (read_data_hi[0])
+  );
+
+  wdu_sram_64x256 u_tile1_lo (
+    .clk        (clk),
+    .enable     (macro_enable[1]),
+    .write      (write_select[1]),
+    .address    (macro_address[1]),
+    .write_data (row_data[255:0]),
+    .read_data  (read_data_lo[1])
+  );
+
+  wdu_sram_64x256 u_tile1_hi (
+    .clk        (clk),
+    .enable     (macro_enable[1]),
+    .write      (write_select[1]),
+    .address    (macro_address[1]),
+    .write_data (row_data[511:256]),
+    .read_data  (read_data_hi[1])
+  );
+
+  // read mux and output register
+  always_comb begin
+    if (!response_allowed_q || reset) begin
+      response_data = 512'd0;
+    end else if (response_tile_q) begin
+      response_data = {read_data_hi[1], read_data_lo[1]};
+    end else begin
+      response_data = {read_data_hi[0], read_data_lo[0]};
+    end
+  end
+
+  // the gate also opens the cycle after a response, to return the data to zero
+  assign output_enable = response_valid_q || output_valid_q;
+
+  wdu_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_enable),
+    .reset       (reset),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    output_data_q <= response_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      output_valid_q <= 1'b0;
+    end else begin
+      output_valid_q <= response_valid_q;
+    end
+  end
+
+  // the reset takes effect on the port in its first cycle, before the flops clear
+  assign tile_rd_valid = output_valid_q && !reset;
+  assign tile_rd_data = output_data_q & {512{!reset}};
+
+  // counters
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_error_count_q <= 16'd0;
+      release_error_count_q <= 16'd0;
+      row_count_q <= 32'd0;
+    end else begin
+      read_error_count_q <= read_error_count_q + 16'(request_error);
+      release_error_count_q <= release_error_count_q + 16'(release_error[0]) + 16'(release_error[1]);
+      row_count_q <= row_count_q + 32'(write_fire);
+    end
+  end
+
+  assign read_error_count = read_error_count_q;
+  assign release_error_count = release_error_count_q;
+  assign row_count = row_count_q;
+
+  // single-port macros
+  tile_port_conflict: assert property (@(posedge clk) disable iff (reset !== 1'b0) (read_select & write_select) == 2'b00);
+
+endmodule
