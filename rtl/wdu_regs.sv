@@ -132,9 +132,30 @@ module wdu_regs #(
     endcase
   end
 
+  // read data and error are registered in the setup phase, because the
+  // address arrives 5 ns into the cycle and the data is due 5 ns before its end;
+  // they also load while reset stretches the access phase, so the access that
+  // completes after reset returns the reset values
+  logic [31:0] read_data_q;
+  logic        slave_error_q;
+  logic        read_load;
+
+  assign read_load = apb_psel & (~apb_penable | preset);
+
+  always_ff @(posedge pclk) begin
+    if (read_load & ~apb_pwrite & mapped)
+      read_data_q <= read_data;
+    else
+      read_data_q <= 32'd0;
+  end
+
+  always_ff @(posedge pclk) begin
+    slave_error_q <= read_load & ~mapped;
+  end
+
   assign apb_pready = ~preset;
-  assign apb_prdata = (apb_psel & ~apb_pwrite & ~preset & mapped) ? read_data : 32'd0;
-  assign apb_pslverr = access & ~mapped;
+  assign apb_prdata = preset ? 32'd0 : read_data_q;
+  assign apb_pslverr = slave_error_q & ~preset;
 
   // control crossing, pclk side
   logic control_request;

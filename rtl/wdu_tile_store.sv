@@ -201,14 +201,25 @@ module wdu_tile_store (
   assign tile_rd_data = output_data_q & {512{!reset}};
 
   // counters
+  // the release error is registered first, because the port input with its
+  // 365 ps delay leaves no time for a 16-bit increment in the same cycle
+  logic [1:0] release_error_q;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      release_error_q <= 2'b00;
+    else
+      release_error_q <= release_error;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       read_error_count_q <= 16'd0;
       release_error_count_q <= 16'd0;
       row_count_q <= 32'd0;
     end else begin
-      read_error_count_q <= read_error_count_q + 16'(request_error);
-      release_error_count_q <= release_error_count_q + 16'(release_error[0]) + 16'(release_error[1]);
+      read_error_count_q <= read_error_count_q + 16'(access_error_q);
+      release_error_count_q <= release_error_count_q + 16'(release_error_q[0]) + 16'(release_error_q[1]);
       row_count_q <= row_count_q + 32'(write_fire);
     end
   end
