@@ -1,0 +1,84 @@
+DESIGN = wdu
+VQ_DEPTH ?= 8
+PYTHON ?= python3
+
+BUILD = build/$(DESIGN)
+SYNTH_DIR = $(BUILD)/synth
+NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+RTL_FILES = $(sort $(wildcard rtl/*.sv))
+SCAN_OUTPUTS = scan_out
+
+RESULTS = $(BUILD)/results/asap7/$(DESIGN)/base
+REPORTS = $(BUILD)/reports/asap7/$(DESIGN)/base
+PLACED_DB = $(RESULTS)/3_place.odb
+PLACED_DEF = $(BUILD)/placed.def
+PLACED_NETLIST = $(BUILD)/placed.v
+
+# the platform overwrites DONT_USE_CELLS, so it is given on the command line. Flops stay LVT, so repair
+# may not swap them to their RVT twins.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG* SDFL* DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD) \
+  DONT_USE_CELLS='$(DONT_USE)' -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+include $(sort $(wildcard tools/*.mk))
+include $(wildcard mk/*.mk)
+
+.PHONY: signoff-bench synth floorplan place check-place check-floorplan timing early ci clean
+
+# lock, design and bench checks of the sources, in a folder of their own because each run empties its folder
+signoff-bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/$(DESIGN).bench -j 8
+
+synth: $(NETLIST) $(SYNTH_DIR)/units.rpt
+
+$(SYNTH_DIR)/units.rpt: $(SYNTH_DIR)/units.v
+	$(PYTHON) scripts/unit_cells.py $< > $@
+	cat $@
+
+# the flow takes the netlist as its synthesis result, and starts again when its settings or scripts change,
+# since it does not follow its hooks itself
+$(RESULTS)/1_2_yosys.v: $(NETLIST) constraints/wdu_func.sdc constraints/wdu_common.sdc flow/config.mk $(wildcard flow/*.tcl)
+	rm -rf $(RESULTS)
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp constraints/wdu_func.sdc $(RESULTS)/1_2_yosys.sdc
+
+floorplan: $(RESULTS)/1_2_yosys.v
+	$(FLOW) floorplan
+
+place: floorplan
+	$(FLOW) place
+	PLACED_DB=$(PLACED_DB) PLACED_DEF=$(PLACED_DEF) PLACED_NETLIST=$(PLACED_NETLIST) \
+	  $(LAYOUT_SHELL) flow/write_results.tcl > $(BUILD)/placed.log 2>&1
+	$(MAKE) --no-print-directory check-place
+
+check-place:
+	PLACED_DB=$(PLACED_DB) $(LAYOUT_SHELL) flow/check_place.tcl > $(BUILD)/check_place.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|check-place)' $(BUILD)/check_place.log; exit $$status
+
+# floorplan targets on the floorplan database, then chains and pins on the placed one
+FLOORPLAN_DB = $(RESULTS)/2_floorplan.odb
+check-floorplan:
+	CHECK_DB=$(FLOORPLAN_DB) CHECK_STAGE=floorplan $(LAYOUT_SHELL) flow/check_floorplan.tcl
+	CHECK_DB=$(PLACED_DB) CHECK_STAGE=place $(LAYOUT_SHELL) flow/check_floorplan.tcl
+
+timing:
+	PLACED_DB=$(PLACED_DB) $(LAYOUT_SHELL) flow/report_timing.tcl > $(BUILD)/timing_place.txt 2>&1
+	sed -n '/^wns/,/^tns/p;/^ten worst/,$$p' $(BUILD)/timing_place.txt
+
+early: $(PLACED_DEF)
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) -j 8
+
+# the test command, which stops at the first step that fails
+CI_STEPS = signoff-bench synth floorplan place check-floorplan eqcheck early
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=1; break; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,43 @@
+export DESIGN_NAME = wdu
+export DESIGN_NICKNAME = wdu
+export PLATFORM = asap7
+export NUM_CORES = 8
+
+# synthesis
+export SYNTH_NETLIST_FILES = build/wdu/synth/wdu.v
+export SDC_FILE = constraints/wdu_func.sdc
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# floorplan
+# starting utilization: cells after the scan swap, taps and macros over the core. outline.tcl turns it into
+# DIE_AREA and CORE_AREA, with the height set by the tallest macro column.
+export CORE_UTILIZATION = 48
+export CORE_MARGIN = 2
+export PRE_FLOORPLAN_TCL = flow/outline.tcl
+export FOOTPRINT_TCL = flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/pdn_band.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export OR_SEED = 1
+
+# the platform gives M8 and M9 no resistance, which stops the drop analysis of the final report
+export PRE_FINAL_REPORT_TCL = flow/layer_rc.tcl
