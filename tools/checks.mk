@@ -1,0 +1,38 @@
+SIMULATE = poppy sim --threads 3 --build-threads 3
+CHECK_LAYOUT_SHELL = $(OPENROAD_EXE) -no_init -threads 3 -exit
+
+.PHONY: xcheck scan-flush
+
+# the rtl from unknown, then from three random two-state starts
+XCHECK_DIR = build/checks/xcheck
+XCHECK_FILES = tb/wdu_xcheck_tb.sv $(RTL_FILES) $(MODEL_FILES)
+XCHECK_SEEDS = 1 2 3
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@status=0; \
+	for start in unknown $(XCHECK_SEEDS); do \
+	  log=$(XCHECK_DIR)/start_$$start.log; \
+	  options=""; \
+	  [ $$start = unknown ] || options="--two-state=random:$$start --two-state-module $(DESIGN)"; \
+	  $(SIMULATE) --top wdu_xcheck_tb $$options $(XCHECK_FILES) > $$log 2>&1 || status=1; \
+	  grep -q '^XCHECK PASS' $$log || status=1; \
+	  echo "start $$start: $$(grep -m4 -E '^(XCHECK|ERROR)' $$log || tail -1 $$log)"; \
+	done; \
+	exit $$status
+
+# chains traced in the netlist, then flushed in shift mode with cells modelled from Liberty
+SCAN_DIR = build/checks/scan
+SCAN_NETLIST = $(PLACED_NETLIST)
+scan-flush:
+	@mkdir -p $(SCAN_DIR)
+	@$(PYTHON) scripts/scan_chains.py $(SCAN_NETLIST) --lib $(CELL_LIBS) $(MACRO_LIBS) -o $(SCAN_DIR)/chains.txt
+	@$(PYTHON) scripts/cell_models.py $(SCAN_NETLIST) --lib $(CELL_LIBS) --models $(MODEL_FILES) -o $(SCAN_DIR)/cells.v
+	@$(SIMULATE) --top wdu_scan_tb tb/wdu_scan_tb.sv $(SCAN_NETLIST) $(SCAN_DIR)/cells.v $(MODEL_FILES) \
+	  +chains=$(SCAN_DIR)/chains.txt > $(SCAN_DIR)/flush.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^chain [0-9]+:|^SCAN FLUSH' $(SCAN_DIR)/flush.log || tail -5 $(SCAN_DIR)/flush.log; \
+	  grep -q '^SCAN FLUSH PASS' $(SCAN_DIR)/flush.log || exit 1; \
+	  exit $$status
+
+# the checks never become the default goal
+.DEFAULT_GOAL :=
