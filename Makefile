@@ -82,3 +82,38 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# layout after placement, each stage from the database of the one before
+CTS_DB = $(RESULTS)/4_cts.odb
+GLOBAL_ROUTE_DB = $(RESULTS)/5_1_grt.odb
+DETAIL_ROUTE_DB = $(RESULTS)/5_route.odb
+FINAL_DEF = $(BUILD)/final.def
+FINAL_GDS = $(BUILD)/final.gds
+
+.PHONY: cts grt route final layout-report
+cts: $(CTS_DB)
+$(CTS_DB): $(PLACED_DB) flow/pre_cts.tcl flow/post_cts.tcl
+	$(FLOW) do-cts
+
+grt: $(GLOBAL_ROUTE_DB)
+$(GLOBAL_ROUTE_DB): $(CTS_DB)
+	$(FLOW) do-5_1_grt
+
+route: $(DETAIL_ROUTE_DB)
+$(DETAIL_ROUTE_DB): $(GLOBAL_ROUTE_DB)
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# sign-off reads the routed layout as DEF and GDS
+final: $(FINAL_DEF) $(FINAL_GDS)
+$(FINAL_DEF) $(FINAL_GDS) &: $(DETAIL_ROUTE_DB)
+	$(FLOW) do-finish
+	$(FLOW) do-gds
+	cp $(RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(RESULTS)/6_final.gds $(FINAL_GDS)
+
+# slack at both corners, cells, flavours and clock arrival of a saved stage, such as STAGE=4_cts
+STAGE = 4_cts
+layout-report:
+	STAGE_DB=$(RESULTS)/$(STAGE).odb $(LAYOUT_SHELL) flow/report_layout.tcl > $(BUILD)/report_$(STAGE).txt 2>&1
+	STAGE_DB=$(RESULTS)/$(STAGE).odb $(LAYOUT_SHELL) flow/report_clock_slew.tcl >> $(BUILD)/report_$(STAGE).txt 2>&1
+	grep -E '^(slow|fast|typical|cells|slvt|clk|pclk|macro) ' $(BUILD)/report_$(STAGE).txt

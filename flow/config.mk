@@ -41,3 +41,15 @@ export OR_SEED = 1
 
 # the platform gives M8 and M9 no resistance, which stops the drop analysis of the final report
 export PRE_FINAL_REPORT_TCL = flow/layer_rc.tcl
+
+# timing corners, slow for setup and fast for hold, with the macros' views in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# clock tree, then repair against the constraints read again on the built tree
+export PRE_CTS_TCL = flow/pre_cts.tcl
+export POST_CTS_TCL = flow/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_SDC = constraints/wdu_func.sdc
+export HOLD_SLACK_MARGIN = 10
