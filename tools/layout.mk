@@ -1,0 +1,3 @@
+# clock tree: LVT buffers, skew bounded for the port registers, slew for the 60 ps limit at TT
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L \
+  -max_skew 35 -max_slew 60
