@@ -111,6 +111,16 @@ $(FINAL_DEF) $(FINAL_GDS) &: $(DETAIL_ROUTE_DB)
 	cp $(RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(RESULTS)/6_final.gds $(FINAL_GDS)
 
+# a small picture of the routed layout, drawn by OpenROAD from the DEF
+PICTURE = runs/$(DESIGN)_layout.png
+.PHONY: picture
+picture: $(PICTURE)
+$(PICTURE): $(FINAL_DEF) flow/picture.tcl
+	mkdir -p $(dir $@)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -threads 2 -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -20 $(BUILD)/picture.log; false)
+	ls -l $@
+
 # slack at both corners, cells, flavours and clock arrival of a saved stage, such as STAGE=4_cts
 STAGE = 4_cts
 layout-report:

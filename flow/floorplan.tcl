@@ -12,15 +12,15 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 set channel 18.0
 set east_channel 16.0
 
-proc place_column {macros left bottom top} {
-  set height 0.0
-  foreach inst $macros {
-    set height [expr {$height + [[$inst getMaster] getHeight]}]
-  }
+proc place_column {macros left bottom top gap} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set y [expr {$top - ($top - $bottom - $height / double($dbu)) / 2.0}]
+  set height [expr {$gap * ([llength $macros] - 1)}]
   foreach inst $macros {
-    set y [expr {$y - [[$inst getMaster] getHeight] / double($dbu)}]
+    set height [expr {$height + [[$inst getMaster] getHeight] / double($dbu)}]
+  }
+  set y [expr {$top - ($top - $bottom - $height) / 2.0 + $gap}]
+  foreach inst $macros {
+    set y [expr {$y - $gap - [[$inst getMaster] getHeight] / double($dbu)}]
     place_macro -macro_name [$inst getName] -location [list $left $y] -orientation MY
     $inst setPlacementStatus FIRM
   }
@@ -28,12 +28,12 @@ proc place_column {macros left bottom top} {
 }
 
 # buffer 0 flush with the west edge, buffer 1 beside it, tiles at the east
-set buffer0_width [place_column $buffer0 $core_left $core_bottom $core_top]
+set buffer0_width [place_column $buffer0 $core_left $core_bottom $core_top $macro_gap]
 set buffer1_left [expr {$core_left + $buffer0_width + $channel}]
-set buffer1_width [place_column $buffer1 $buffer1_left $core_bottom $core_top]
+set buffer1_width [place_column $buffer1 $buffer1_left $core_bottom $core_top $macro_gap]
 set tile_width [expr {[[$macro(u_tile0_lo) getMaster] getWidth] / double($dbu)}]
 set tile_left [expr {$core_right - $east_channel - $tile_width}]
-place_column $tiles $tile_left $core_bottom $core_top
+place_column $tiles $tile_left $core_bottom $core_top $macro_gap
 
 # keep unrelated logic out of the pin channels of the buffer columns
 proc soft_blockage {left bottom right top} {

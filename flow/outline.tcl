@@ -34,12 +34,12 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
-# height from the tallest column in whole rows, and one row more because the macros are snapped to the
-# 48 nm track grid, which can lift a column that fits exactly out of the core
+# height from the tallest column with its gaps in whole rows, and one row more because the macros are snapped
+# to the 48 nm track grid, which can lift a column that fits exactly out of the core
 set column_height 0.0
 set column_width 0.0
 foreach column $columns {
-  set height 0.0
+  set height [expr {$macro_gap * ([llength $column] - 1)}]
   foreach inst $column {
     set height [expr {$height + [[$inst getMaster] getHeight] / double($dbu)}]
   }

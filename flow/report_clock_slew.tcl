@@ -15,7 +15,11 @@ read_sdc constraints/wdu_func.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 source flow/layer_rc.tcl
 if {[string match {[56]_*} [file tail $::env(STAGE_DB)]] && ![string match 5_1_* [file tail $::env(STAGE_DB)]]} {
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  set spef [file rootname $::env(STAGE_DB)]_report.spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

@@ -18,8 +18,15 @@ set ::clock_tree_built [expr {![string match {[123]_*} $stage]}]
 read_sdc constraints/wdu_func.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 source flow/layer_rc.tcl
+# extracted values reach the timer only through a SPEF, as in the flow's final report
 if {[string match {[56]_*} $stage] && $stage ne "5_1_grt"} {
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  set spef [file rootname $::env(STAGE_DB)]_report.spef
+  write_spef $spef
+  foreach corner {slow fast typical} {
+    read_spef -corner $corner $spef
+  }
 } else {
   estimate_parasitics -placement
 }
