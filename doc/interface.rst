@@ -281,7 +281,7 @@ read-only register or field is ignored without an error.
    * - 0x01C
      - ``CONFIG``
      - RO
-     - 6
+     - 8
      - Bits 3 to 0: depth of the value queue
 
 ``STATUS`` fields:

@@ -115,7 +115,8 @@ A row whose W stage cannot write, because the write tile is still held by the ar
 their clock gates.
 
 The value queue depth ``VQ_DEPTH`` is the sizing parameter of the block (6 to 8 entries). It is set at the first
-synthesis to the value whose cell count is nearest 48,000.
+synthesis to the value whose cell count is nearest the planned 48,000. Synthesis gave 24,709, 25,471 and 25,943
+cells at 6, 7 and 8 entries, so ``VQ_DEPTH`` is 8, the default of the top module.
 
 Throughput
 ~~~~~~~~~~

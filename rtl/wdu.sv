@@ -1,5 +1,5 @@
 module wdu #(
-  parameter int VQ_DEPTH = 6
+  parameter int VQ_DEPTH = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
