@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Setup slack is at SS and hold slack at FF, both with 5% OCV.
+Placement figures use estimated parasitics and ideal clocks, later stages extracted parasitics. Area is the die.
+Overflow is global-route overflow in tracks. A record of each run that decided something follows the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 10 10 10 10 10 14 12
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Die (um)
+     - Record
+   * - R1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r1_first_synthesis``
+   * - R2
+     - global placement
+     - -311.1
+     - -8,935
+     - not timed
+     -
+     -
+     - 190.3 x 220.1
+     - ``r2_first_placement``
+   * - R3
+     - global placement
+     - -30.7
+     - -579
+     - not timed
+     -
+     -
+     - 183.6 x 214.7
+     - ``r3_outline_at_48``
+   * - R4
+     - detailed route, GDS
+     - +38.3
+     - 0
+     - +4.8
+     - 41 edges, 1 track each
+     - 7 router markers
+     - 183.6 x 214.7
+     - ``r4_first_route``
+   * - R5
+     - detailed route, GDS, whole sign-off
+     - +39.7
+     - 0
+     - +8.1
+     - 103 tracks on 101 edges
+     - 0 router, 77 deck (M6.W.2)
+     - 183.4 x 214.9
+     - ``r5_first_signoff``
