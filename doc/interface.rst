@@ -324,7 +324,8 @@ read-only register or field is ignored without an error.
      - ``ENABLE`` as the ``clk`` domain holds it
 
 Writing 1 to a W1C bit clears it, and writing 0 leaves it. The three error bits are set by the ``pclk`` domain when
-it sees the matching counter change. An error that occurs while ``presetn`` is asserted is counted but does not set
+it sees the matching counter change. After a reset of the ``pclk`` domain, the first snapshot only records the counts,
+so an error that occurs while ``presetn`` is asserted, or less than 300 ns after it ends, is counted but need not set
 its bit.
 
 The counters and the RO fields of ``STATUS`` are snapshots taken in the ``clk`` domain. A change there is seen in
