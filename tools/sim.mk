@@ -1,0 +1,84 @@
+# testbench runs: `make -f tools/sim.mk bench` (Verilator, as sign-off builds it)
+# and `make -f tools/sim.mk sim` (Poppy)
+
+SIM_RTL    ?= $(wildcard rtl/*.sv)
+SIM_MACROS ?= $(wildcard models/macros/*.sv)
+SIM_CELLS  ?= $(wildcard models/cells/*.sv)
+SIM_BENCH  := model/wdu_model.sv tb/wdu_tb.sv
+SIM_FILES  := $(SIM_CELLS) $(SIM_MACROS) $(SIM_RTL) $(SIM_BENCH)
+SIM_TOP    := wdu_tb
+PERIOD_NS  ?= 0.909
+THREADS    ?= 3
+
+# one plusargs entry a line; spaces inside an entry are written as ~
+SIM_RUNS ?= \
+  +test=workload~+seed=1~+verilator+quiet \
+  +test=density~+seed=2~+verilator+quiet \
+  +test=pointer~+seed=3~+verilator+quiet \
+  +test=tail~+seed=4~+verilator+quiet \
+  +test=malformed~+seed=5~+verilator+quiet \
+  +test=sparse~+seed=6~+verilator+quiet \
+  +test=stress~+seed=7~+verilator+quiet \
+  +test=tileport~+seed=8~+verilator+quiet \
+  +test=regs~+seed=9~+verilator+quiet \
+  +test=resets~+seed=10~+verilator+rand+reset+2~+verilator+quiet \
+  +test=reset_sweep~+seed=11~+verilator+quiet \
+  +test=stress~+seed=12~+verilator+quiet
+
+BENCH_DIR := build/bench
+SIM_DIR   := build/sim
+
+.PHONY: bench sim bench-build
+
+bench-build: $(BENCH_DIR)/obj_dir/$(SIM_TOP)
+
+$(BENCH_DIR)/obj_dir/$(SIM_TOP): $(SIM_FILES)
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(SIM_TOP) --Mdir $(BENCH_DIR)/obj_dir -o $(SIM_TOP) $(abspath $(SIM_FILES)) \
+	  > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; exit 1)
+
+bench: bench-build
+	@pass=0; fail=0; start=$$(date +%s.%N); \
+	for run in $(SIM_RUNS); do \
+	  args=$$(echo $$run | tr '~' ' '); \
+	  name=$$(echo $$run | tr '~' '\n' | sed 's/^+//' | grep -v verilator | paste -sd, -); \
+	  log=$(BENCH_DIR)/$$name.log; \
+	  t0=$$(date +%s.%N); \
+	  ./$(BENCH_DIR)/obj_dir/$(SIM_TOP) $$args +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  t1=$$(date +%s.%N); \
+	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $$log; then \
+	    pass=$$((pass + 1)); verdict=pass; \
+	  else \
+	    fail=$$((fail + 1)); verdict=FAIL; \
+	  fi; \
+	  printf '%-40s %s %6.2f s  %s\n' "$$name" $$verdict $$(echo "$$t1 - $$t0" | bc) "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	done; \
+	echo "runs took $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
+	echo "$$pass passed, $$fail failed"; \
+	[ $$fail -eq 0 ]
+
+$(SIM_DIR)/files.f: $(SIM_FILES)
+	mkdir -p $(SIM_DIR)
+	printf '%s\n' $(abspath $(SIM_FILES)) > $@
+
+sim: $(SIM_DIR)/files.f
+	@pass=0; fail=0; \
+	for run in $(SIM_RUNS); do \
+	  args=$$(echo $$run | tr '~' ' '); \
+	  seed=$$(echo $$run | tr '~' '\n' | sed -n 's/^+seed=//p'); \
+	  name=$$(echo $$run | tr '~' '\n' | sed 's/^+//' | grep -v verilator | paste -sd, -); \
+	  log=$(SIM_DIR)/$$name.log; \
+	  poppy sim -f $(SIM_DIR)/files.f --top $(SIM_TOP) --seed $${seed:-1} --threads 1 \
+	    $$args +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v '^\s*$$' $$log | grep 'BENCH' | tail -n 1)" = "BENCH PASS" ] && \
+	     ! grep -q "BENCH FAIL" $$log; then \
+	    pass=$$((pass + 1)); verdict=pass; \
+	  else \
+	    fail=$$((fail + 1)); verdict=FAIL; \
+	  fi; \
+	  printf '%-40s %s  %s\n' "$$name" $$verdict "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	done; \
+	echo "$$pass passed, $$fail failed"; \
+	[ $$fail -eq 0 ]
