@@ -25,9 +25,9 @@ include $(wildcard mk/*.mk)
 
 .PHONY: signoff-bench synth floorplan place check-place check-floorplan timing early ci clean
 
-# lock, design and bench checks of the sources, in a folder of their own because each run empties its folder
+# lock, design, bench, mutant and coverage checks of the sources, in a folder of their own because each run empties its folder
 signoff-bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/$(DESIGN).bench -j 8
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/$(DESIGN).bench -j 8
 
 synth: $(NETLIST) $(SYNTH_DIR)/units.rpt
 
