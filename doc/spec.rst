@@ -227,10 +227,12 @@ and the activation bus from north to south.
 
 All ten macros are mirrored (MY), so their pins face east towards the logic that reads them. Read paths are then
 short, and write data crosses over the macros on M6. Buffer 0 (``u_bitmap0``, ``u_value_lo0``, ``u_value_hi0``,
-210 um stacked) forms the western column and buffer 1 the second, each with a pin channel of about 13 um east of
-it. The four tile macros form one column at the east side (187 um stacked, ``tile0_lo``, ``tile1_lo``, ``tile0_hi``,
-``tile1_hi`` from north to south, so each half's read mux is local), with a 13 um channel east of it for the
-read-port registers. The channels in front of macro pins carry soft placement blockages.
+210.19 um stacked) forms the western column and buffer 1 the second, each with a pin channel of 18 um east of it,
+which leaves a row of tapped cells after the 2 um row halo on each side. The four tile macros form one column at the
+east side (187.49 um stacked, ``tile0_lo``, ``tile1_lo``, ``tile0_hi``, ``tile1_hi`` from north to south, so each
+half's read mux is local), with a 16 um channel east of it for the read-port registers. The channels in front of the
+buffer macros' pins carry soft placement blockages. Stacked macros stand two 48 nm tracks apart, because the lowest
+pin of each macro lies 48 nm above its edge and the wide M4 obstruction of the macro below needs 72 nm of spacing.
 
 Pins are placed by interface: DMA, APB, clocks, resets and scan on the west edge, the tile read port on the east
 edge, ``act_in`` on the north edge and ``act_out`` on the south edge, both inside the activation band.
@@ -238,9 +240,34 @@ edge, ``act_in`` on the north edge and ``act_out`` on the south edge, both insid
 Sizes
 ~~~~~
 
-The core area follows from the macro area and the synthesized cell area at 48% utilization. With the first estimate
-of 6,500 um2 of cells it is (13,250 + 6,500) / 0.48 = 41,100 um2, about 190 um by 216 um. The first synthesis
-replaces the estimate, and the outline recorded in the runs is the one frozen.
+The core area follows from the macro area and the synthesized cell area at 48% starting utilization, counted as the
+cells after the scan swap, the taps and the macros over the core at the floorplan stage. The plan's estimate of
+6,500 um2 of cells gave (13,250 + 6,500) / 0.48 = 41,100 um2. Synthesis gave 4,684 um2 of cells after the scan swap,
+so the core is smaller, and its height is set by the tallest macro column instead: three buffer macros stacked
+96 nm apart (210.19 um), rounded up to whole rows of 0.27 um plus one row for the macros' track grid, give 780 rows
+and 210.60 um. The width then follows from the area at 48%.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+     - Aspect
+   * - Core
+     - 179.280
+     - 210.600
+     - 37,756
+     - 1.175
+   * - Die
+     - 183.384
+     - 214.920
+     - 39,413
+     - 1.172
+
+The starting utilization is 47.92%, slightly below 48% because the taps are estimated before they are placed. This
+outline is frozen with the RTL.
 
 The activation band is about 80 um wide over the realign and expansion logic and the west part of the tile column.
 M7 has a pitch of 64 nm, so the band holds 1,250 vertical tracks, about 940 after the router's 25% reserve, against
