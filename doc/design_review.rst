@@ -41,27 +41,27 @@ plusargs (``test=NAME``).
        the fetch already reads the same single-port bitmap macro.
      - serious
      - A buffer counts as full only when the staging register and the write pipeline are empty.
-     - ``test=fills``: fills that end with bitmap beats, drain enabled
+     - ``test=tail``: fills that end with bitmap beats, drain enabled
    * - DR-5
      - A malformed fill (63 value words for 64, 65 words, 65 bitmap beats, 80 rows) hangs the drain or shifts every
        later fill, and nothing reports it.
      - serious
      - The ingress counts beats and set bits, checks each fill, drops beats past capacity, and discards a bad fill
        with a sticky error bit and a count. All-zero fills carry no value words.
-     - ``test=fills``: malformed fills, each followed by a good fill
+     - ``test=malformed``: malformed fills, each followed by a good fill
    * - DR-6
      - A synchronous reset does not reach registers whose clock gate is closed. With both tiles held, the pipeline
        keeps a stale row through ``rst_n`` and writes it after the reset.
      - serious
      - ``wdu_clock_gate`` ORs the synchronized reset into its enable.
-     - ``test=reset``: reset with both tiles held and the pipeline stalled
+     - ``test=resets``: reset with both tiles held and the pipeline stalled
    * - DR-7
      - After one domain's reset alone the two copies of the control register differ, and an APB write that waits for
        ``clk`` stalls the bus while ``rst_n`` is held.
      - serious
      - APB writes complete on ``pclk``. The control set is sent again in every handshake round, and ``dma_ready``
        stays 0 after a ``clk`` reset until it has landed.
-     - ``test=reset``: each reset alone, then readback and a fill
+     - ``test=resets``: each reset alone in traffic, then readback and a fill
    * - DR-8
      - Output budgets of 379, 514 and 469 ps left out the port register's clock to output and its offset from the
        mean arrival.
@@ -86,7 +86,7 @@ plusargs (``test=NAME``).
      - moderate
      - The reset is synchronized on assertion as well (RR-4), and the ready outputs are 0 from the first cycle in
        reset, which is the same cycle in which the logic behind them is cleared.
-     - ``test=reset``: reset asserted in each cycle of a DMA burst and of an APB access
+     - ``test=reset_sweep``: reset asserted in each cycle of a DMA burst and of an APB access
    * - DR-12
      - The delay from ``tile_release`` to the next tile write was not fixed. Three extra cycles a tile give 977 rows
        per kilocycle.
@@ -97,32 +97,32 @@ plusargs (``test=NAME``).
      - A read of a tile that is not ready, or after an early release, meets a write in one single-port macro.
      - moderate
      - Such a read returns zeros with ``tile_rd_valid``, never reaches the macros, and sets an error bit.
-     - ``test=tiles``: tile-port protocol errors
+     - ``test=tileport``: tile-port protocol errors
    * - RR-1
      - The array sends its last read of a tile together with the tile's release. The read reaches the macro in the
        next cycle, in which the plan let the first row of the next fill be written into the same macro.
      - serious
      - A read in the release cycle is served. The write side waits while a read of its tile is in the macro access
        stage, so the next write follows one cycle later.
-     - ``test=tiles``: release in the cycle of the last read, with rows waiting
+     - ``test=tileport``: release in the cycle of the last read, with rows waiting
    * - RR-2
      - With very sparse fills the value stream finishes both buffers and starts again on buffer 0, whose bitmaps are
        still draining, and reads the old fill's word as the next fill's first word.
      - serious
      - A pending flag per buffer and per stream, set when a fill becomes full and cleared when that stream finishes
        it. A stream starts a buffer only on its own flag.
-     - ``test=fills``: sparse fills back to back
+     - ``test=sparse``: sparse fills back to back
    * - RR-3
      - A 64-row fill with one nonzero weight in row 63 ends with a value beat right after its last bitmap beat. A check
        made when ``dma_last`` is accepted sees a popcount of 0 and discards a good fill.
      - serious
      - The check is made after the last staged bitmap has been counted, and ``dma_ready`` is 0 from ``dma_last`` until
        then.
-     - ``test=fills``: the sparse fill with its value beat right after the last bitmap beat
+     - ``test=tail``: the sparse fill with its value beat right after the last bitmap beat
    * - RR-4
      - ``rst_n`` asserted asynchronously in mid-traffic drops ``dma_ready`` inside the DMA's setup window, so its
        flops can disagree about a beat. ``apb_pready`` has the same fault with ``presetn``.
      - serious
      - Both resets are synchronized on assertion and release, and the ready gates and register resets take the
        clocked signal. The minimum reset length includes the synchronizer.
-     - ``test=reset``: reset asserted in each cycle of a DMA burst and of an APB access
+     - ``test=reset_sweep``: reset asserted in each cycle of a DMA burst and of an APB access
