@@ -16,7 +16,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # wider cut pitches than the defaults, which break the via spacing rules above M6
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+# six rows keep each stack's M6 landing under M6's 640 nm height limit, and pdn_band.tcl doubles the stacks
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macro grids join the M4 rails of each macro
