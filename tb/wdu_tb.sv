@@ -88,6 +88,11 @@ module wdu_tb;
   real         watchdog_us = 200.0;
   int unsigned errors = 0;
   bit          finished = 1'b0;
+  int unsigned cyc = 0;
+  int unsigned pcyc = 0;
+  int unsigned beats_accepted = 0;
+  int unsigned tiles_ready_count = 0;
+  int unsigned reads_checked = 0;
   wdu_ref      model = new();
 
   task automatic fail(string msg);
@@ -104,14 +109,13 @@ module wdu_tb;
   task automatic finish_run();
     if (finished) return;
     finished = 1'b1;
-    $display("[%s] %0d clk cycles, %0d errors", test_name, cyc, errors);
+    $display("[%s] %0d clk cycles, %0d beats accepted, %0d tiles ready, %0d reads checked, %0d errors",
+             test_name, cyc, beats_accepted, tiles_ready_count, reads_checked, errors);
     if (errors == 0) $display("BENCH PASS");
     else             $display("BENCH FAIL");
   endtask
 
   // clocks; the clk monitor runs just ahead of each rising edge
-  int unsigned cyc = 0;
-  int unsigned pcyc = 0;
   localparam real SAMPLE_SKEW_NS = 0.05;
   localparam real PCLK_SKEW_NS = 0.5;
 
@@ -187,14 +191,11 @@ module wdu_tb;
   int unsigned bitmap_quiet = 0;
   bit          last_quiet = 1'b0;
   bit          dma_took = 1'b0;
-  int unsigned beats_accepted = 0;
   int unsigned ready_deadline = 0;
-  int unsigned tiles_ready_count = 0;
   int unsigned tile_event_cycle[$];
   int unsigned tile_event_both[$];
   int unsigned both_count = 0;
   int unsigned fills_ended = 0;
-  int unsigned reads_checked = 0;
 
   // counter history for reads during traffic
   localparam int HIST = 1024;
