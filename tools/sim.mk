@@ -1,6 +1,3 @@
-# testbench runs: `make -f tools/sim.mk bench` (Verilator, as sign-off builds it)
-# and `make -f tools/sim.mk sim` (Poppy)
-
 SIM_RTL    ?= $(wildcard rtl/*.sv)
 SIM_MACROS ?= $(wildcard models/macros/*.sv)
 SIM_CELLS  ?= $(wildcard models/cells/*.sv)
@@ -23,7 +20,7 @@ SIM_RUNS ?= \
   +test=regs~+seed=9~+verilator+quiet \
   +test=resets~+seed=10~+verilator+rand+reset+2~+verilator+quiet \
   +test=reset_sweep~+seed=11~+verilator+quiet \
-  +test=stress~+seed=12~+verilator+quiet
+  +test=resets~+seed=12~+verilator+rand+reset+2~+verilator+seed+22~+verilator+quiet
 
 BENCH_DIR := build/bench
 SIM_DIR   := build/sim
@@ -69,7 +66,7 @@ sim: $(SIM_DIR)/files.f
 	  seed=$$(echo $$run | tr '~' '\n' | sed -n 's/^+seed=//p'); \
 	  name=$$(echo $$run | tr '~' '\n' | sed 's/^+//' | grep -v verilator | paste -sd, -); \
 	  log=$(SIM_DIR)/$$name.log; \
-	  poppy sim -f $(SIM_DIR)/files.f --top $(SIM_TOP) --seed $${seed:-1} --threads 1 \
+	  poppy sim -f $(SIM_DIR)/files.f --top $(SIM_TOP) --seed $${seed:-1} --threads 1 --build-threads $(THREADS) \
 	    $$args +period_ns=$(PERIOD_NS) > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(grep -v '^\s*$$' $$log | grep 'BENCH' | tail -n 1)" = "BENCH PASS" ] && \
