@@ -93,6 +93,9 @@ module wdu_tb;
   int unsigned beats_accepted = 0;
   int unsigned tiles_ready_count = 0;
   int unsigned reads_checked = 0;
+  int unsigned act_count = 0;
+  int unsigned act_matches[1:3] = '{0, 0, 0};
+  int unsigned read_latency_max = 0;
   wdu_ref      model = new();
 
   task automatic fail(string msg);
@@ -111,6 +114,14 @@ module wdu_tb;
     finished = 1'b1;
     $display("[%s] %0d clk cycles, %0d beats accepted, %0d tiles ready, %0d reads checked, %0d errors",
              test_name, cyc, beats_accepted, tiles_ready_count, reads_checked, errors);
+
+    // latencies as observed: the activation delay that matched in every cycle, the longest read
+    for (int delay = 1; delay <= 3; delay++) begin
+      if (act_count > 3 && act_matches[delay] == act_count - 3) begin
+        $display("FIGURE activation_latency_cycles %0d", delay);
+      end
+    end
+    if (reads_checked > 0) $display("FIGURE tile_read_latency_cycles %0d", read_latency_max);
     if (errors == 0) $display("BENCH PASS");
     else             $display("BENCH FAIL");
   endtask
@@ -168,8 +179,7 @@ module wdu_tb;
   int unsigned pclk_reset_end = 0;
 
   // activation bus
-  bit [543:0]  act_hist1, act_hist2;
-  int unsigned act_count = 0;
+  bit [543:0]  act_hist1, act_hist2, act_hist3;
 
   always @(negedge clk) begin
     for (int i = 0; i < 17; i++) act_in[32*i +: 32] = $urandom();
@@ -178,6 +188,7 @@ module wdu_tb;
   // clk-domain monitor and model
   typedef struct {
     int unsigned due;
+    int unsigned requested;
     row_t        data;
     bit          optional;
     int unsigned tile;
@@ -229,6 +240,12 @@ module wdu_tb;
     if (act_count >= 2 && act_out !== act_hist2)
       fail($sformatf("act_out differs from act_in two cycles earlier (bits differing %0d)",
                      $countones(act_out ^ act_hist2)));
+    if (act_count >= 3) begin
+      if (act_out === act_hist1) act_matches[1]++;
+      if (act_out === act_hist2) act_matches[2]++;
+      if (act_out === act_hist3) act_matches[3]++;
+    end
+    act_hist3 = act_hist2;
     act_hist2 = act_hist1;
     act_hist1 = act_in;
     act_count++;
@@ -320,6 +337,7 @@ module wdu_tb;
       r = responses.pop_front();
       if (tile_rd_valid === 1'b1) begin
         reads_checked++;
+        if (cyc - r.requested > read_latency_max) read_latency_max = cyc - r.requested;
         if (tile_rd_data !== r.data)
           fail($sformatf("tile %0d row %0d read wrong (byte differences %0d, first expected %h seen %h)",
                          r.tile, r.row, count_byte_diffs(tile_rd_data, r.data), r.data[63:0], tile_rd_data[63:0]));
@@ -355,6 +373,7 @@ module wdu_tb;
       r.tile = tile_rd_addr[6];
       r.row = tile_rd_addr[5:0];
       r.due = cyc + 3;
+      r.requested = cyc;
       r.optional = loose;
       read_errors_before = model.read_errors;
       r.data = model.read(r.tile, r.row, tile_ready[r.tile] === 1'b1);
