@@ -80,6 +80,19 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# the whole sign-off from a clean checkout: the layout to GDS, the command, then the project's own checks on the
+# routed design. The project's checks run even when the command fails, and every failure is reported.
+FINAL_NETLIST = $(RESULTS)/6_final.v
+.PHONY: signoff
+signoff: final
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j 10 || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory targets TARGETS_DEF=$(FINAL_DEF) TARGETS_DB=$(ROUTED_DB) || status=1; \
+	$(MAKE) --no-print-directory clock-targets || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)
 
