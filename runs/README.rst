@@ -63,3 +63,12 @@ Overflow is global-route overflow in tracks. A record of each run that decided s
      - 0 router, 77 deck (M6.W.2)
      - 183.4 x 214.9
      - ``r5_first_signoff``
+   * - R6
+     - detailed route, GDS, whole sign-off with record
+     - +25.3
+     - 0
+     - +7.9
+     - not recorded
+     - 0 router, 0 deck
+     - 183.4 x 214.9
+     - ``r6_second_signoff``
