@@ -73,7 +73,8 @@ The bench failure is a stale pending row for a run that the configuration does n
 The 678 differing registers all lie in ``u_expand`` (``row_data_q`` and ``e1_shift_q``), where synthesis
 restructures the expansion network. The equivalence check of the placed netlist against the RTL (``make eqcheck``)
 proves the two equal, so the module is listed under ``[[retimed]]``, whose registers the check then judges by its
-random runs.
+random runs. A run of that check alone afterwards passed (7 of 7 items), with 36 of 24,508 compare points
+resting on 20,000 random cycles.
 
 The static drop is three times the limit, worst at the bitmap macro in the north-west corner of the buffer column,
 and stands in ``signoff/pending``. Its cause is not yet analyzed. The project's own checks on this layout:
