@@ -28,8 +28,8 @@ EQCHECK_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p
 EQCHECK_BUDGET = 1800
 EQCHECK_BOXES = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
   $(foreach ram,fakeram_256x64 fakeram_256x128 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(ram).lib)
-.PHONY: eqcheck
-eqcheck: $(PLACED_NETLIST)
+.PHONY: equivalence
+equivalence: $(PLACED_NETLIST)
 	@for file in $(RTL_FILES); do \
 	  cmp -s $$file $(RTL_COPY)/$$(basename $$file) || { echo "$$file changed after synthesis"; exit 1; }; \
 	done
