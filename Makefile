@@ -70,7 +70,7 @@ early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) -j 8
 
 # the test command, which stops at the first step that fails
-CI_STEPS = signoff-bench synth floorplan place check-floorplan eqcheck early
+CI_STEPS = signoff-bench synth floorplan place check-floorplan equivalence early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -71,7 +71,7 @@ report:
 The bench failure is a stale pending row for a run that the configuration does not hold. The row was removed.
 
 The 678 differing registers all lie in ``u_expand`` (``row_data_q`` and ``e1_shift_q``), where synthesis
-restructures the expansion network. The equivalence check of the placed netlist against the RTL (``make eqcheck``)
+restructures the expansion network. The equivalence check of the placed netlist against the RTL (``make equivalence``)
 proves the two equal, so the module is listed under ``[[retimed]]``, whose registers the check then judges by its
 random runs. A run of that check alone afterwards passed (7 of 7 items), with 36 of 24,508 compare points
 resting on 20,000 random cycles.

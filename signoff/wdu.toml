@@ -74,4 +74,4 @@ reason = "status snapshot held while the request is raised, used only on the syn
 
 [[retimed]]
 registers = ["u_expand.*"]
-reason = "synthesis restructures the expansion network's shift-control and row registers; equivalence of the placed netlist with the RTL is proved separately (make eqcheck)"
+reason = "synthesis restructures the expansion network's shift-control and row registers; equivalence of the placed netlist with the RTL is proved separately (make equivalence)"
