@@ -92,8 +92,9 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``, on M9 vertical straps at the top of the block's grid. M8 carries
 horizontal straps below them. The cluster's grid connects on M9 over the whole block. Signals use M1 to M7 only. The
-block keeps its static drop within 2% of the supply on each rail with its pins held at the nominal supply, and the
-drop of the cluster grid above the pins adds to that figure.
+block's own static drop limit is 2% of the supply on each rail with its pins held at the nominal supply, and the
+drop of the cluster grid above the pins adds to that figure. The current layout does not yet meet it (see the
+README).
 
 Test
 ----

@@ -300,8 +300,10 @@ that time to the read paths. Registers on port paths at all four edges must lie 
 the mean arrival, and clock-pin slew at TT stays under 60 ps. Because the macros are clocked early, every port path
 starts or ends at a flop, never at a macro pin.
 
-Clock gates (``ICGx*_ASAP7_75t_L``, test enable on ``scan_en``) gate the value queue entries, the realign,
-expansion and tile-write registers and the register block. The activation ranks are not gated.
+Clock gates (``ICGx*_ASAP7_75t_L``, test enable on ``scan_en``) gate the value queue entries, the realign and
+expansion registers, the ingress beat register and the tile read-port output register. The expansion output
+registers feed the tile macros directly, so the tile write side has no data register of its own. The register block
+and the activation ranks are not gated.
 
 Scan
 ----
