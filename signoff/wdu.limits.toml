@@ -87,3 +87,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_rows_per_kcycle"
 min = 990
+
+# outline frozen with the RTL: die 183.384 x 214.920 um
+[[goal]]
+figure = "die_area_um2"
+max = 39413.0
