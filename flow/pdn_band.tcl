@@ -53,18 +53,61 @@ proc split_via {block via shift} {
   return $doubled
 }
 
+# macro outlines
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc over_macro {macro_boxes x y} {
+  foreach box $macro_boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# a stack that pdngen clipped at a grid edge is narrower than the M8 strap, and its shifted copies would
+# leave the strap, so it stays whole
+proc fits_split {via shift} {
+  set top {}
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getName] eq "M8"} {
+      set top [list [$box yMin] [$box yMax]]
+    }
+  }
+  if {$top eq ""} {
+    return 1
+  }
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getName] eq "V7"} {
+      if {[$box yMin] - $shift < [lindex $top 0] || [$box yMax] + $shift > [lindex $top 1]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # M6 runs across the stacks and may be at most 640 nm high, so pdngen builds them six rows high (624 nm
 # landings). Every stack that stays is then doubled, 0.912 um apart, which keeps twelve of the fourteen cuts
 # that fit under the 1.6 um M8 strap and leaves 288 nm between the two M6 landings.
 set shift [expr {round(0.456 * $dbu)}]
 set removed 0
 set split_count 0
+set kept_whole 0
 foreach key [array names upper] {
-  set x [lindex [split $key ,] 0]
+  lassign [split $key ,] x y
   set strap [expr {int(floor(($x - $core_left * $dbu) / double($pitch)))}]
-  set in_band [expr {$x >= $band_left * $dbu && $x <= $band_right * $dbu}]
+  set in_band [expr {$x >= $band_left * $dbu && $x <= $band_right * $dbu && ![over_macro $macro_boxes $x $y]}]
 
-  # in the activation band the stacks stand on every other M5 strap only, to free M7 tracks
+  # in the activation band the stacks stand on every other M5 strap only, to free M7 tracks, except over the
+  # macros, which draw most of the current
   if {$in_band && $strap % 2 == 1} {
     foreach item $stacks($key) {
       odb::dbSBox_destroy [lindex $item 1]
@@ -75,6 +118,19 @@ foreach key [array names upper] {
       }
     }
     incr removed
+    continue
+  }
+
+  # a stack over a macro stands on a wide strap and has cuts enough, so it stays whole, and its single M6
+  # landing leaves tracks for the wires that cross the macro
+  set whole [over_macro $macro_boxes $x $y]
+  foreach item $stacks($key) {
+    if {![fits_split [lindex $item 2] $shift]} {
+      set whole 1
+    }
+  }
+  if {$whole} {
+    incr kept_whole
     continue
   }
 
@@ -101,4 +157,4 @@ foreach key [array names upper] {
   }
   incr split_count
 }
-puts "pdn: $removed stacks removed from odd M5 straps in the activation band, $split_count stacks split in two"
+puts "pdn: $removed stacks removed from odd M5 straps in the activation band, $split_count stacks split in two, $kept_whole stacks over macros or clipped at a grid edge kept whole"
