@@ -41,51 +41,21 @@ proc tree_nets {net} {
   return $found
 }
 
-# the clk taps nearest to a pin whose arrival lies in the window, nearest first, leaving out the macro branches
-proc near_taps {taps pin target} {
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set nearest {}
-  foreach tap $taps {
-    lassign $tap net arrival x y
-    if {$arrival < $target - 120.0 || $arrival > $target - 15.0} continue
-    if {[regexp {^(west_macro|u_[a-z0-9_]+_clock)} [$net getName]]} continue
-    lappend nearest [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
-  }
-  return [lmap tap [lrange [lsort -integer -index 0 $nearest] 0 7] {lindex $tap 1}]
-}
-
-# the input of the buffer is moved to each tap in turn, and stays on the one that comes closest to the target
-proc best_tap {inst buffer nets target} {
-  set input [$buffer findITerm A]
-  set best ""
-  foreach net $nets {
-    $input disconnect
-    $input connect $net
-    estimate_parasitics -placement
-    set miss [expr {abs([get_property [get_pins [$inst getName]/clk] arrival_max_rise] - $target)}]
-    if {$best eq "" || $miss < $best_miss} {
-      set best $net
-      set best_miss $miss
-    }
-  }
-  $input disconnect
-  $input connect $best
-}
-
 proc mean_arrival {insts} {
   estimate_parasitics -placement
   set arrivals [lmap inst $insts {get_property [get_pins [$inst getName]/clk] arrival_max_rise}]
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-# a buffer at the clock pin of a macro, fed from the given net
+# a buffer at the clock pin of a macro, fed from the given net. It starts at a middle size, and its size is
+# chosen last.
 proc macro_buffer {inst net} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
   set name [lindex [split [$inst getName] .] 1]
   $pin connect $net
-  insert_buffer -load_pins [get_pins [$inst getName]/clk] -buffer_cell BUFx4_ASAP7_75t_L \
+  insert_buffer -load_pins [get_pins [$inst getName]/clk] -buffer_cell BUFx8_ASAP7_75t_L \
     -location [list [expr {$pin_x / double($dbu) + 1.0}] [expr {$pin_y / double($dbu)}]] \
     -buffer_name ${name}_clock_buffer -net_name ${name}_clock
   return [[[$pin getNet] getFirstOutput] getInst]
@@ -94,69 +64,113 @@ proc macro_buffer {inst net} {
 # each macro gets a buffer at its clock pin so that it is clocked macro_lead ahead of the registers, which
 # covers the macros' 50 ps hold time without hold buffers
 set macro_lead 60.0
-set target [expr {[register_mean] - $macro_lead}]
 set taps [tree_nets [[$block findBTerm clk] getNet]]
 set macro_buffers {}
 source flow/macro_columns.tcl
 
+# a branch for a group of macros: a buffer at each clock pin and one driver at the given place, fed from net
+proc macro_branch {insts net x y name} {
+  set loads {}
+  set buffers {}
+  foreach inst $insts {
+    set buffer [macro_buffer $inst $net]
+    lappend buffers $inst $buffer
+    lappend loads [get_pins [$buffer getName]/A]
+  }
+  insert_buffer -load_pins $loads -buffer_cell BUFx12_ASAP7_75t_L -location [list $x $y] \
+    -buffer_name ${name}_clock_buffer -net_name ${name}_clock
+  return $buffers
+}
+
+proc driver_of {buffer} {
+  return [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+}
+
+# delay buffers ahead of a branch's driver until its macros are within half a stage of the target. The
+# target moves with the register mean, since every branch loads the tree.
+proc delay_branch {insts driver x y name lead} {
+  set branch [list $driver]
+  set head $driver
+  set arrival [mean_arrival $insts]
+  set miss [expr {[register_mean] - $lead - $arrival}]
+  set stage_delay 20.0
+  while {$miss > $stage_delay / 2.0 && [llength $branch] < 10} {
+    insert_buffer -load_pins [get_pins [$head getName]/A] -buffer_cell BUFx4_ASAP7_75t_L \
+      -location [list $x $y] -buffer_name ${name}_delay -net_name ${name}_delay
+    set head [driver_of $head]
+    lappend branch $head
+    set arrival [mean_arrival $insts]
+    set next_miss [expr {[register_mean] - $lead - $arrival}]
+    set stage_delay [expr {$miss - $next_miss}]
+    set miss $next_miss
+  }
+  foreach buffer $branch {
+    set_dont_touch [get_cells [$buffer getName]]
+  }
+  puts [format "cts: %s branch of %d buffers, %.1f ps from the target" $name [llength $branch] $miss]
+}
+
+proc middle_y {insts} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set sum 0.0
+  foreach inst $insts {
+    set sum [expr {$sum + [lindex [[$inst findITerm clk] getAvgXY] 2] / double($dbu)}]
+  }
+  return [expr {$sum / [llength $insts]}]
+}
+
 # the tree has no early taps near the west columns, so they hang on a branch of their own from the root
-# buffer, a driver at their middle behind as many delay buffers as the target takes
+# buffer, with its driver at their middle
 lassign [lindex [lsort -real -index 1 $taps] 0] root_net root_arrival root_x
 set west [concat $buffer0 $buffer1]
-set loads {}
-set pin_y 0.0
-foreach inst $west {
-  set buffer [macro_buffer $inst $root_net]
-  lappend macro_buffers $inst $buffer
-  lappend loads [get_pins [$buffer getName]/A]
-  set pin_y [expr {$pin_y + [lindex [[$inst findITerm clk] getAvgXY] 2] / double($dbu) / [llength $west]}]
-}
-set branch_x [expr {$root_x / double($dbu)}]
-insert_buffer -load_pins $loads -buffer_cell BUFx12_ASAP7_75t_L -location [list $branch_x $pin_y] \
-  -buffer_name west_macro_clock_buffer -net_name west_macro_clock
-set head [[[[[lindex $macro_buffers 1] findITerm A] getNet] getFirstOutput] getInst]
-set branch [list $head]
-set miss [expr {$target - [mean_arrival $west]}]
-set stage_delay 20.0
-while {$miss > $stage_delay / 2.0 && [llength $branch] < 8} {
-  insert_buffer -load_pins [get_pins [$head getName]/A] -buffer_cell BUFx4_ASAP7_75t_L \
-    -location [list $branch_x $pin_y] -buffer_name west_macro_delay -net_name west_macro_delay
-  set head [[[[$head findITerm A] getNet] getFirstOutput] getInst]
-  lappend branch $head
-  set next_miss [expr {$target - [mean_arrival $west]}]
-  set stage_delay [expr {$miss - $next_miss}]
-  set miss $next_miss
-}
-foreach buffer $branch {
-  set_dont_touch [get_cells [$buffer getName]]
-}
-puts [format "cts: west macro branch of %d buffers, %.1f ps from the target" [llength $branch] $miss]
+set west_x [expr {$root_x / double($dbu)}]
+set west_y [middle_y $west]
+set macro_buffers [macro_branch $west $root_net $west_x $west_y west_macro]
+set west_driver [driver_of [lindex $macro_buffers 1]]
 
-# the tiles take the tap of the tree that comes closest to the target
+# the tiles hang on a branch of their own as well, with its driver at the middle of the tile column. The
+# driver takes the tap, of the 24 nearest to the column and at least two buffers ahead of the target, that
+# leaves the tiles latest but at most 5 ps after the target, so that the fewest delay buffers follow.
+set tile_x 0.0
 foreach inst $tiles {
-  set pin [$inst findITerm clk]
-  set nets [near_taps $taps $pin $target]
-  if {![llength $nets]} {
-    error "cts: no tap for [$inst getName]"
-  }
-  set buffer [macro_buffer $inst [lindex $nets 0]]
-  best_tap $inst $buffer $nets $target
-  lappend macro_buffers $inst $buffer
+  set tile_x [expr {$tile_x + [lindex [[$inst findITerm clk] getAvgXY] 1] / double($dbu) / [llength $tiles]}]
 }
-
-# the wires to the macro buffers load the taps and delay the registers behind them, and each buffer loads
-# the net that the others share, so the taps of the tiles and the sizes of all buffers are chosen twice.
-# Buffers under x4 leave the macro clock pins over the 60 ps slew limit once routed.
-foreach pass {1 2} {
-  set target [expr {[register_mean] - $macro_lead}]
-  set taps [tree_nets [[$block findBTerm clk] getNet]]
-  foreach {inst buffer} $macro_buffers {
-    if {$inst in $west} continue
-    set nets [near_taps $taps [$inst findITerm clk] $target]
-    if {[llength $nets]} {
-      best_tap $inst $buffer $nets $target
-    }
+set tile_y [middle_y $tiles]
+set tile_buffers [macro_branch $tiles $root_net $tile_x $tile_y tile_macro]
+set tile_driver [driver_of [lindex $tile_buffers 1]]
+set macro_buffers [concat $macro_buffers $tile_buffers]
+set latest_tap [expr {[register_mean] - $macro_lead - 30.0}]
+set candidates {}
+foreach tap $taps {
+  lassign $tap net arrival x y
+  if {$arrival > $latest_tap || [regexp {^(west_macro|tile_macro|u_[a-z0-9_]+_clock)} [$net getName]]} continue
+  lappend candidates [list [expr {abs($x / double($dbu) - $tile_x) + abs($y / double($dbu) - $tile_y)}] $net]
+}
+set input [$tile_driver findITerm A]
+set best ""
+foreach candidate [lrange [lsort -real -index 0 $candidates] 0 23] {
+  set net [lindex $candidate 1]
+  $input disconnect
+  $input connect $net
+  set arrival [mean_arrival $tiles]
+  set miss [expr {[register_mean] - $macro_lead - $arrival}]
+  if {$miss >= -5.0 && ($best eq "" || $miss < $best_miss)} {
+    set best $net
+    set best_miss $miss
   }
+}
+if {$best eq ""} {
+  error "cts: no tap early enough for the tile branch"
+}
+$input disconnect
+$input connect $best
+
+delay_branch $west $west_driver $west_x $west_y west_macro $macro_lead
+delay_branch $tiles $tile_driver $tile_x $tile_y tile_macro $macro_lead
+
+# each buffer loads the net that the others of its branch share, so the sizes of all buffers are chosen
+# twice. Buffers under x4 leave the macro clock pins over the 60 ps slew limit once routed.
+foreach pass {1 2} {
   set target [expr {[register_mean] - $macro_lead}]
   foreach {inst buffer} $macro_buffers {
     set best ""

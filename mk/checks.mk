@@ -24,12 +24,13 @@ targets:
 # skew, insertion and macro clocking need the routed tree and its parasitics
 ROUTED_DB = $(RESULTS)/6_final.odb
 ROUTED_SPEF = $(RESULTS)/6_final.spef
-MACRO_CLOCK_LEAD_PS = 50
+MACRO_CLOCK_LEAD_MIN_PS = 50
+MACRO_CLOCK_LEAD_MAX_PS = 70
 clock-targets:
 	@mkdir -p $(CHECK_DIR)
 	@test -f $(ROUTED_DB) || { echo "clock-targets: FAIL no routed database $(ROUTED_DB), so no clock tree yet"; exit 1; }
 	@CHECK_DB=$(ROUTED_DB) CHECK_SPEF=$(ROUTED_SPEF) CHECK_SDC=constraints/wdu_func.sdc \
-	  MACRO_CLOCK_LEAD_PS=$(MACRO_CLOCK_LEAD_PS) $(CHECK_LAYOUT_SHELL) scripts/check_clock_tree.tcl \
+	  MACRO_CLOCK_LEAD_MIN_PS=$(MACRO_CLOCK_LEAD_MIN_PS) MACRO_CLOCK_LEAD_MAX_PS=$(MACRO_CLOCK_LEAD_MAX_PS) $(CHECK_LAYOUT_SHELL) scripts/check_clock_tree.tcl \
 	  > $(CHECK_DIR)/clock_tree.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|clock|  macro)' $(CHECK_DIR)/clock_tree.log || tail -5 $(CHECK_DIR)/clock_tree.log; \
 	  exit $$status

@@ -39,7 +39,8 @@ if {![file exists $::env(CHECK_SPEF)]} {
 }
 read_spef $::env(CHECK_SPEF)
 set_propagated_clock [all_clocks]
-set macro_lead_min $::env(MACRO_CLOCK_LEAD_PS)
+set macro_lead_min $::env(MACRO_CLOCK_LEAD_MIN_PS)
+set macro_lead_max $::env(MACRO_CLOCK_LEAD_MAX_PS)
 
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -81,8 +82,9 @@ foreach clock [all_clocks] {
     lassign $macro inst arrival
     set lead [expr {$mean - $arrival}]
     puts [format "  macro %s: clock at %.1f ps, %.1f ps ahead of the register mean" $inst $arrival $lead]
-    if {$lead < $macro_lead_min} {
-      fail [format "macro %s is clocked %.1f ps ahead of the registers, under %s ps" $inst $lead $macro_lead_min]
+    if {$lead < $macro_lead_min || $lead > $macro_lead_max} {
+      fail [format "macro %s is clocked %.1f ps ahead of the registers, outside %s to %s ps" $inst $lead \
+        $macro_lead_min $macro_lead_max]
     }
   }
 
