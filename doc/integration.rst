@@ -101,3 +101,149 @@ Test
 
 Full scan in sixteen chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 are clocked by ``clk`` and chain 15 by
 ``pclk``. Every chain inverts, because the scan flops have only an inverted output.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the block into ``build/handoff/`` from a routed database and the DEF, GDS and
+netlist that the flow wrote from it. The inputs are named by ``HANDOFF_DB``, ``HANDOFF_DEF``, ``HANDOFF_GDS`` and
+``HANDOFF_NETLIST``, which default to the frozen layout (``6_final.odb``, ``final.def``, ``final.gds`` and
+``6_final.v``), so the ECO's database is handed off by setting them. ``HANDOFF_RCX_RULES`` names the extraction
+rules and must then point at the updated kit's copy. Every view is a make target of its own, so a second run rebuilds
+only what its inputs changed. The checks below run on every build and leave their figures in
+``build/handoff/check.txt``, which is written only when all of them pass. From the frozen layout the whole set took
+49 to 55 s in two runs, one four-thread session at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+     - Written by
+     - Left out
+   * - ``wdu.gds``
+     - Layout
+     - Copy of ``HANDOFF_GDS``
+     - Nothing
+   * - ``wdu.lef``
+     - Abstract
+     - ``write_abstract_lef -bloat_occupied_layers``
+     - Antenna data, routing inside the block
+   * - ``wdu_ss.lib``, ``wdu_tt.lib``, ``wdu_ff.lib``
+     - Timing model of the functional mode
+     - ``write_timing_model``, one session for each corner
+     - Scan shift, internal paths, power
+   * - ``wdu.v``
+     - Netlist
+     - ``write_verilog`` from the database
+     - Fill, decap and tap cells, supply connections
+   * - ``wdu_ss.spef``, ``wdu_tt.spef``, ``wdu_ff.spef``
+     - Parasitics
+     - ``extract_parasitics`` with the platform's ``rcx_patterns.rules``
+     - Nets that end on one cell pin
+   * - ``wdu_func.sdc``, ``wdu_shift.sdc``
+     - Constraints of each mode
+     - ``write_sdc`` after reading ``constraints/wdu_<mode>.sdc``
+     - The port-budget procedures, replaced by their results
+
+The GDS is checked against the DEF that sign-off reads. It must have the single top cell ``wdu``, the DEF's outline
+(183.384 x 214.920 um) and, master by master, the DEF's placed cells (120,164 of 170 masters). The DEF must in turn
+have the database's instance count and die area.
+
+The abstract has the full outline, the 1,992 signal pins (904 shapes on M4 at the west and east edges, 544 each on M5
+and M7 at the north and south edges) and the two supply pins. ``VDD`` (class POWER) and ``VSS`` (class GROUND) each
+take the block's own straps as pin shapes, ten horizontal ones on M8 and nine vertical ones on M9. Every layer that
+the block uses, M1 to M9 and the threshold-voltage layers, is obstructed over the whole outline, so the cluster routes
+no signal across the block and reaches its supply only through these pins. The check reads the abstract back with
+``read_lef`` and fails unless both supply nets have shapes on M8 and on M9, the outline equals the die and the
+signal pins equal the database's ports. The kit's LEF has no antenna rules, so the abstract has no antenna data.
+
+The timing models are written from the functional constraints as ``write_sdc`` gave them, without their
+``set_driving_cell`` lines, because ``write_timing_model`` counts an input's driving cell into every arc, the clock
+port's included. The constraints' derates (5% for on-chip variation, 10% on the macros) are in force. They enter the
+setup and hold checks and the minimum periods, so the cluster must not derate these again. At SS the first entry of
+the ``dma_valid`` setup check is 63.1 ps with them and 39.9 ps without, and its hold check 138.9 ps against 122.7 ps.
+The clock-to-output arcs came out the same with and without them. Each corner is written in a session that has
+loaded only that corner's libraries. With both SS and FF loaded, the FF model took the SS minimum period of ``clk``
+(890.4 ps for 484.1 ps), though its clock-to-output arcs were right. Each model contains the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Arcs
+   * - 845 inputs
+     - Setup and hold checks against ``clk`` or ``pclk``
+   * - ``rst_n``, ``presetn``
+     - Setup check only, because the constraints take no hold on the reset inputs
+   * - 1,110 outputs
+     - A late and an early clock-to-output arc each, the early one marked by ``sdf_cond``
+   * - ``clk``, ``pclk``
+     - Minimum period, minimum pulse width and the clock tree's early and late insertion
+   * - ``scan_en``, ``scan_mode``
+     - None, since both are held at 0 in the functional mode
+   * - ``apb_paddr[1:0]``, ``apb_pwdata[31:3]``
+     - None, since the block does not read them
+
+The macros have only a typical view, which stands in at SS and FF too. The port arcs start or end at flops and pass
+through no macro, but the minimum periods cover the internal paths, macro paths among them, so at SS and FF they are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Least early clock to output
+     - Greatest late clock to output
+     - ``clk`` minimum period
+     - ``pclk`` minimum period
+   * - SS
+     - 245.6 ps
+     - 851.9 ps
+     - 890.4 ps (estimate)
+     - 982.4 ps (estimate)
+   * - TT
+     - 174.2 ps
+     - 582.7 ps
+     - 624.4 ps
+     - 679.6 ps
+   * - FF
+     - 133.6 ps
+     - 434.2 ps
+     - 484.1 ps (estimate)
+     - 510.5 ps (estimate)
+
+The check reads the three models back with ``read_liberty``. Their pins must equal the database's ports, and each of
+the four figures above must grow from FF to TT to SS, which the mixed-corner model above fails.
+
+The netlist is the database written without its CORE SPACER and CORE WELLTAP cells, that is fill, decap and taps.
+It holds 35,493 instances, the 10 macros and 16 tie cells included, and must name the same cells as
+``HANDOFF_NETLIST``. It has no supply connections and serves simulation and timing.
+
+The kit's extraction rules hold a single model, so the three SPEF files carry the same values. They are named by
+corner so that a cluster reads each with ``read_spef -corner``. Each holds 38,211 nets with their coupling
+capacitances, which is every signal net that has wires or a port. The 24 nets that end on a single cell pin have no
+wires and are left out. The check counts the nets of each file against the database and fails on any net of two or
+more pins without wires.
+
+The constraints of each mode are read with the clock tree marked as built and the SS parasitics loaded, so the port
+delays refer to the register nearest the mean clock arrival at SS (``-reference_pin``) and both clocks are
+propagated. ``write_sdc`` then gives a file that sources nothing, which a grep for ``source`` confirms, and that
+names each port, pin and library cell outright. Read alone, it must give the same worst slacks at SS as the mode's
+own constraints. These slacks only compare the two files, since sign-off judges hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Worst setup slack at SS
+     - Worst hold slack at SS
+   * - func
+     - 18.61 ps
+     - 27.42 ps
+   * - shift
+     - 4088.05 ps
+     - 27.42 ps
+
+Not checked: the GDS against the database other than through the DEF, the parasitic values against another
+extractor, and the timing models against flat timing of a cluster, since no cluster exists yet.

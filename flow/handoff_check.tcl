@@ -1,0 +1,256 @@
+read_db $::env(HANDOFF_DB)
+set block [ord::get_db_block]
+set design [$block getName]
+set dbu [$block getDbUnitsPerMicron]
+set corners $::env(HANDOFF_CORNERS)
+set failures 0
+
+proc fail {message} {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+
+# names in a short form, one entry for each bus
+proc buses {names} {
+  set count {}
+  foreach name $names {
+    dict incr count [regsub {\[[0-9]+\]$} $name {}]
+  }
+  set words {}
+  dict for {name number} $count {
+    lappend words [expr {$number > 1 ? "$name ($number bits)" : $name}]
+  }
+  if {![llength $words]} {
+    return none
+  }
+  return [join $words ", "]
+}
+
+# design
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    lappend ports [$bterm getName]
+  }
+}
+set ports [lsort $ports]
+set die [$block getDieArea]
+set width [expr {[$die dx] / double($dbu)}]
+set height [expr {[$die dy] / double($dbu)}]
+set logic 0
+foreach inst [$block getInsts] {
+  set type [[$inst getMaster] getType]
+  if {$type ni {CORE_SPACER CORE_WELLTAP} && ![string match ENDCAP* $type]} {
+    incr logic
+  }
+}
+puts [format "design: %s, %.3f x %.3f um, %d signal ports, %d instances, %d without fill and taps" $design \
+  $width $height [llength $ports] [llength [$block getInsts]] $logic]
+
+# the DEF that sign-off reads must be the same layout
+set file [open $::env(HANDOFF_DEF)]
+set def_instances ""
+set def_width ""
+set def_height ""
+while {[gets $file line] >= 0} {
+  regexp {^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \)} $line -> def_width def_height
+  if {[regexp {^COMPONENTS ([0-9]+)} $line -> def_instances]} break
+}
+close $file
+if {$def_instances != [llength [$block getInsts]] || $def_width != [$die dx] || $def_height != [$die dy]} {
+  fail "def: $def_instances instances on $def_width x $def_height, database [llength [$block getInsts]] on [$die dx] x [$die dy]"
+}
+
+# abstract, read back as a library cell
+read_lef -library $::env(HANDOFF_LEF)
+set master [[ord::get_db] findMaster $design]
+if {$master eq "NULL"} {
+  fail "lef: no macro $design"
+  exit 1
+}
+set pins {}
+set pin_layers {}
+set supply {}
+foreach mterm [$master getMTerms] {
+  set type [$mterm getSigType]
+  if {$type ni {POWER GROUND}} {
+    lappend pins [$mterm getName]
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [[$box getTechLayer] getName]
+      if {$type in {POWER GROUND}} {
+        dict incr supply "[$mterm getName] $type $layer"
+      } else {
+        dict incr pin_layers $layer
+      }
+    }
+  }
+}
+set obstructions {}
+foreach box [$master getObstructions] {
+  dict incr obstructions [[$box getTechLayer] getName]
+}
+set lef_width [expr {[$master getWidth] / double($dbu)}]
+set lef_height [expr {[$master getHeight] / double($dbu)}]
+puts [format "lef: %s %.3f x %.3f um, %d signal pins, pin shapes by layer {%s}" [$master getType] $lef_width \
+  $lef_height [llength $pins] $pin_layers]
+puts "lef: supply shapes {$supply}"
+puts "lef: obstructions by layer {$obstructions}"
+if {[$master getWidth] != [$die dx] || [$master getHeight] != [$die dy]} {
+  fail "lef: outline differs from the die"
+}
+if {[lsort $pins] ne $ports} {
+  fail "lef: signal pins differ from the design's ports"
+}
+foreach {net type} {VDD POWER VSS GROUND} {
+  foreach layer {M8 M9} {
+    if {![dict exists $supply "$net $type $layer"]} {
+      fail "lef: no $type pin $net on $layer"
+    }
+  }
+}
+
+# timing models, one library a corner
+set figures {}
+foreach corner $corners {
+  set path $::env(HANDOFF_DIR)/${design}_$corner.lib
+  read_liberty $path
+  set cell [get_lib_cells ${design}_$corner/$design]
+  set lib_pins [lsort [lmap pin [get_lib_pins ${design}_$corner/$design/*] {get_name $pin}]]
+  if {$lib_pins ne $ports} {
+    fail "lib $corner: pins differ from the design's ports"
+  }
+  set roles {}
+  set checked {}
+  set driven {}
+  foreach arc_set [$cell timing_arc_sets] {
+    set role [$arc_set role]
+    dict incr roles $role
+    set to [[$arc_set to] name]
+    if {$role in {setup hold}} {
+      dict set checked $to 1
+    } elseif {$role eq "Reg Clk to Q"} {
+      dict set driven $to 1
+    }
+  }
+  set inputs 0
+  set outputs 0
+  set unchecked {}
+  set undriven {}
+  foreach pin [get_lib_pins ${design}_$corner/$design/*] {
+    set name [get_name $pin]
+    if {[get_property $pin direction] eq "input"} {
+      incr inputs
+      if {![dict exists $checked $name]} {
+        lappend unchecked $name
+      }
+    } else {
+      incr outputs
+      if {![dict exists $driven $name]} {
+        lappend undriven $name
+      }
+    }
+  }
+  puts "lib $corner: [llength $lib_pins] pins, $inputs in and $outputs out, arcs {$roles}"
+  puts "lib $corner: inputs without a setup or hold check: [buses $unchecked]"
+  puts "lib $corner: outputs without a clock-to-output arc: [buses $undriven]"
+  if {[dict size $checked] == 0 || [dict size $driven] == 0} {
+    fail "lib $corner: no checks or no clock-to-output arcs"
+  }
+
+  # figures that must grow from the fast corner to the slow one: the first entry of each clock-to-output
+  # table (the early ones are marked by an sdf_cond) and each clock's least period
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set early {}
+  set late {}
+  foreach {match condition value} [regexp -all -inline \
+    {timing_type : rising_edge;\s*(sdf_cond : "[^"]*";)?\s*cell_(?:rise|fall)\([^)]*\) \{\s*values\("([-0-9.]+)} $text] {
+    if {$condition ne ""} {
+      lappend early $value
+    } else {
+      lappend late $value
+    }
+  }
+  if {![llength $early] || ![llength $late]} {
+    fail "lib $corner: no early or no late clock-to-output tables"
+    continue
+  }
+  dict set figures $corner "least early clock to output" [tcl::mathfunc::min {*}$early]
+  dict set figures $corner "greatest late clock to output" [tcl::mathfunc::max {*}$late]
+  foreach {match clock value} [regexp -all -inline \
+    {related_pin : "([^"]+)";\s*timing_type : minimum_period;\s*rise_constraint\(scalar\) \{\s*values\("([0-9.]+)} $text] {
+    dict set figures $corner "$clock period" $value
+  }
+  puts "lib $corner: [join [lmap {name value} [dict get $figures $corner] {format "%s %.1f ps" $name $value}] {, }]"
+}
+
+# a model written with another corner loaded takes some of that corner's figures
+set previous ""
+foreach corner {ff tt ss} {
+  if {![dict exists $figures $corner]} continue
+  if {$previous ne ""} {
+    dict for {name value} [dict get $figures $previous] {
+      if {![dict exists $figures $corner $name] || [dict get $figures $corner $name] <= $value} {
+        fail "lib: $name at $corner is not above its value at $previous"
+      }
+    }
+  }
+  set previous $corner
+}
+
+# parasitics: every signal net that has a port or wires
+set expected 0
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {[$net getWire] ne "NULL" || [llength [$net getBTerms]]} {
+    incr expected
+  } elseif {$terms > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  fail "database: [llength $unrouted] nets without wires, such as [lrange $unrouted 0 4]"
+}
+foreach corner $corners {
+  set file [open $::env(HANDOFF_DIR)/${design}_$corner.spef]
+  set nets 0
+  set spef_design ""
+  while {[gets $file line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+      incr nets
+    } elseif {[string match {\*DESIGN *} $line]} {
+      set spef_design [string trim [lindex $line 1] \"]
+    }
+  }
+  close $file
+  puts "spef $corner: design $spef_design, $nets nets, $expected expected"
+  if {$spef_design ne $design || $nets != $expected} {
+    fail "spef $corner: $nets nets of $spef_design, against $expected of $design"
+  }
+}
+
+# netlist without the physical cells
+set file [open $::env(HANDOFF_DIR)/$design.v]
+set instances 0
+while {[gets $file line] >= 0} {
+  if {[regexp {^ [A-Za-z0-9_]+ \S+ +\(} $line]} {
+    incr instances
+  }
+}
+close $file
+puts "verilog: $instances instances"
+if {$instances != $logic} {
+  fail "verilog: $instances instances, against $logic in the database"
+}
+
+if {$failures} {
+  puts "handoff: $failures checks failed"
+  exit 1
+}
+puts "handoff: views agree with the database"
