@@ -46,7 +46,10 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST) constraints/wdu_func.sdc constraints/wdu_comm
 floorplan: $(RESULTS)/1_2_yosys.v
 	$(FLOW) floorplan
 
-place: floorplan
+# the placed database is a file target, so that a whole build from a clean checkout reaches it
+place: $(PLACED_DB)
+$(PLACED_DB): $(RESULTS)/1_2_yosys.v
+	$(FLOW) floorplan
 	$(FLOW) place
 	PLACED_DB=$(PLACED_DB) PLACED_DEF=$(PLACED_DEF) PLACED_NETLIST=$(PLACED_NETLIST) \
 	  $(LAYOUT_SHELL) flow/write_results.tcl > $(BUILD)/placed.log 2>&1
