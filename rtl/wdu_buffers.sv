@@ -114,8 +114,14 @@ module wdu_buffers (
   assign bitmap_read_data = bitmap_read_buffer_q ? bitmap_data[1] : bitmap_data[0];
   assign value_read_data = value_read_buffer_q ? {value_data_hi[1], value_data_lo[1]} : {value_data_hi[0], value_data_lo[0]};
 
-  // single-port macros
-  bitmap_port_conflict: assert property (@(posedge clk) disable iff (reset !== 1'b0) (bitmap_write_select & bitmap_read_select) == 2'b00);
-  value_port_conflict: assert property (@(posedge clk) disable iff (reset !== 1'b0) (value_write_select & value_read_select) == 2'b00);
+  // single-port macros, judged after a first reset cycle
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) reset_seen <= 1'b1;
+  end
+
+  bitmap_port_conflict: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) (bitmap_write_select & bitmap_read_select) == 2'b00);
+  value_port_conflict: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) (value_write_select & value_read_select) == 2'b00);
 
 endmodule

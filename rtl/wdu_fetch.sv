@@ -423,8 +423,16 @@ module wdu_fetch #(
              || pipeline_busy;
 
   // queue bounds
+  // judged only after a first reset cycle, because a random start state breaks
+  // them before reset has acted
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       assert (!bitmap_pop || bitmap_head_valid);
       assert (4'(value_pop) <= value_count_q);
       assert (value_credit_used_q <= 4'(VQ_DEPTH));

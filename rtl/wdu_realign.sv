@@ -147,8 +147,14 @@ module wdu_realign (
   assign busy = realign_valid_q || expand_busy;
 
   // every word a row uses belongs to its own fill
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset && issue) begin
+    if (!reset && reset_seen && issue) begin
       for (int w = 0; w < 3; w++) begin
         if (w < int'(words_needed)) begin
           assert (value_head_tag[w] == bitmap_head_tag);

@@ -228,7 +228,13 @@ module wdu_tile_store (
   assign release_error_count = release_error_count_q;
   assign row_count = row_count_q;
 
-  // single-port macros
-  tile_port_conflict: assert property (@(posedge clk) disable iff (reset !== 1'b0) (read_select & write_select) == 2'b00);
+  // single-port macros, judged after a first reset cycle
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) reset_seen <= 1'b1;
+  end
+
+  tile_port_conflict: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) (read_select & write_select) == 2'b00);
 
 endmodule
