@@ -43,7 +43,8 @@
       "+test=tileport +seed=8",
       "+test=regs +seed=9",
       "+test=resets +seed=10",
-      "+test=reset_sweep +seed=11"
+      "+test=reset_sweep +seed=11",
+      "+test=reset_phase +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -15,6 +15,8 @@ module wdu_tb;
   localparam bit [31:0] ID_VALUE     = 32'h5744_0001;
   localparam bit [31:0] CONFIG_VALUE = 32'd8;
 
+  localparam int unsigned RESET_MIN_CYCLES = 4;
+
   // ports
   logic         clk = 1'b0;
   logic         pclk = 1'b0;
@@ -86,6 +88,8 @@ module wdu_tb;
   real         clk_high_ns;
   real         clk_low_ns;
   real         watchdog_us = 200.0;
+  int unsigned reset_cycles = RESET_MIN_CYCLES;
+  string       power_up_order = "both";
   int unsigned errors = 0;
   bit          finished = 1'b0;
   int unsigned cyc = 0;
@@ -178,6 +182,31 @@ module wdu_tb;
   bit          pclk_armed = 1'b0;
   int unsigned pclk_reset_end = 0;
 
+  // reset lengths in rising edges of the reset's own clock; the bench
+  // changes both resets on falling edges only
+  int unsigned rst_low_edges = 0;
+  int unsigned prst_low_edges = 0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      rst_low_edges++;
+    end else begin
+      if (rst_low_edges != 0 && rst_low_edges < RESET_MIN_CYCLES)
+        fail($sformatf("rst_n held low for %0d clk cycles, the minimum is %0d", rst_low_edges, RESET_MIN_CYCLES));
+      rst_low_edges = 0;
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (presetn !== 1'b1) begin
+      prst_low_edges++;
+    end else begin
+      if (prst_low_edges != 0 && prst_low_edges < RESET_MIN_CYCLES)
+        fail($sformatf("presetn held low for %0d pclk cycles, the minimum is %0d", prst_low_edges, RESET_MIN_CYCLES));
+      prst_low_edges = 0;
+    end
+  end
+
   // activation bus
   bit [543:0]  act_hist1, act_hist2, act_hist3;
 
@@ -251,12 +280,10 @@ module wdu_tb;
     act_count++;
 
     if (clk_in_reset) begin
-      if (clk_armed) begin
-        if (dma_ready !== 1'b0) fail($sformatf("dma_ready %b in reset", dma_ready));
-        if (tile_ready !== 2'b00) fail($sformatf("tile_ready %b in reset", tile_ready));
-        if (tile_rd_valid !== 1'b0) fail($sformatf("tile_rd_valid %b in reset", tile_rd_valid));
-        if (tile_rd_data !== '0) fail("tile_rd_data not 0 in reset");
-      end
+      if (dma_ready !== 1'b0) fail($sformatf("dma_ready %b in reset", dma_ready));
+      if (tile_ready !== 2'b00) fail($sformatf("tile_ready %b in reset", tile_ready));
+      if (tile_rd_valid !== 1'b0) fail($sformatf("tile_rd_valid %b in reset", tile_rd_valid));
+      if (tile_rd_data !== '0) fail("tile_rd_data not 0 in reset");
       clk_armed = 1'b1;
       model.reset();
       responses.delete();
@@ -417,11 +444,9 @@ module wdu_tb;
     loose = pclk_in_reset || !prst_now || !prst_s_cur;
 
     if (pclk_in_reset) begin
-      if (pclk_armed) begin
-        if (apb_pready !== 1'b0) fail($sformatf("apb_pready %b in reset", apb_pready));
-        if (apb_prdata !== '0) fail("apb_prdata not 0 in reset");
-        if (apb_pslverr !== 1'b0) fail("apb_pslverr not 0 in reset");
-      end
+      if (apb_pready !== 1'b0) fail($sformatf("apb_pready %b in reset", apb_pready));
+      if (apb_prdata !== '0) fail("apb_prdata not 0 in reset");
+      if (apb_pslverr !== 1'b0) fail("apb_pslverr not 0 in reset");
       pclk_armed = 1'b1;
       exp_ctrl = 1'b0;
       exp_err_bits = '0;
@@ -432,6 +457,24 @@ module wdu_tb;
     apb_done = pclk_armed && !pclk_in_reset && apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1;
     apb_rdata_sampled = apb_prdata;
     apb_err_sampled = apb_pslverr;
+
+    // every completed access: the error response, and the registers whose value is known here
+    if (apb_done) begin
+      bit unmapped;
+      bit known;
+      bit [31:0] expected;
+      unmapped = apb_paddr[11:5] != 7'd0;
+      if (apb_pslverr !== unmapped)
+        fail($sformatf("access to %03h: pslverr %b, expected %b", apb_paddr, apb_pslverr, unmapped));
+      known = 1'b1;
+      if (unmapped) expected = 32'h0;
+      else if (apb_paddr[4:2] == A_ID[4:2]) expected = ID_VALUE;
+      else if (apb_paddr[4:2] == A_CTRL[4:2]) expected = {31'b0, exp_ctrl};
+      else if (apb_paddr[4:2] == A_CONFIG[4:2]) expected = CONFIG_VALUE;
+      else known = 1'b0;
+      if (!apb_pwrite && known && apb_prdata !== expected)
+        fail($sformatf("read of %03h in pclk cycle %0d gave %h, expected %h", apb_paddr, pcyc, apb_prdata, expected));
+    end
     if (apb_done && apb_pwrite && !apb_pslverr) begin
       if (apb_paddr[11:2] == A_CTRL[11:2]) exp_ctrl = apb_pwdata[0];
       if (apb_paddr[11:2] == A_STATUS[11:2]) begin
@@ -460,6 +503,7 @@ module wdu_tb;
 
   apb_request_t apb_requests[$];
   bit [32:0]    apb_results[int unsigned];
+  int unsigned  apb_done_pcyc[int unsigned];
   int unsigned  apb_issued = 0;
   int unsigned  apb_completed = 0;
 
@@ -478,6 +522,7 @@ module wdu_tb;
       apb_penable = 1'b1;
       do @(pclk_sampled); while (!apb_done);
       apb_results[apb_completed] = {apb_err_sampled, apb_rdata_sampled};
+      apb_done_pcyc[apb_completed] = pcyc;
       apb_completed++;
       @(negedge pclk);
       apb_psel    = 1'b0;
@@ -487,8 +532,9 @@ module wdu_tb;
     end
   end
 
-  task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
-                            output bit [31:0] rdata, output bit err, input int unsigned start_pcyc = 0);
+  task automatic apb_access_at(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                               output bit [31:0] rdata, output bit err, output int unsigned done_pcyc,
+                               input int unsigned start_pcyc = 0);
     apb_request_t q;
     int unsigned ticket = apb_issued++;
     q.write = write;
@@ -498,7 +544,15 @@ module wdu_tb;
     apb_requests.push_back(q);
     while (apb_completed <= ticket) @(negedge pclk);
     {err, rdata} = apb_results[ticket];
+    done_pcyc = apb_done_pcyc[ticket];
     apb_results.delete(ticket);
+    apb_done_pcyc.delete(ticket);
+  endtask
+
+  task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit err, input int unsigned start_pcyc = 0);
+    int unsigned done_pcyc;
+    apb_access_at(write, addr, wdata, rdata, err, done_pcyc, start_pcyc);
   endtask
 
   task automatic apb_write(bit [11:0] addr, bit [31:0] data, bit expect_err = 0);
@@ -787,6 +841,24 @@ module wdu_tb;
     end
   endtask
 
+  // no beat taken for the given number of cycles
+  task automatic wait_dma_quiet(int unsigned quiet_cycles, int unsigned limit = 20000);
+    int unsigned start = cyc;
+    int unsigned since = cyc;
+    int unsigned beats = beats_accepted;
+    while (cyc - since < quiet_cycles) begin
+      @(negedge clk);
+      if (beats_accepted != beats) begin
+        beats = beats_accepted;
+        since = cyc;
+      end
+      if (cyc - start > limit) begin
+        fail("DMA port never went quiet");
+        return;
+      end
+    end
+  endtask
+
   // every row of every accepted good fill has been read and its tile released
   task automatic wait_drained(int unsigned limit = 30000);
     int unsigned start = cyc;
@@ -822,16 +894,109 @@ module wdu_tb;
     wait_cycles(2);
   endtask
 
-  task automatic power_up(int unsigned clk_cycles = 6, int unsigned pclk_cycles = 4);
-    rst_n = 1'b0;
-    presetn = 1'b0;
-    fork
-      begin repeat (clk_cycles) @(negedge clk); rst_n = 1'b1; end
-      begin @(negedge pclk); repeat (pclk_cycles) @(negedge pclk); presetn = 1'b1; end
-    join
+  // call on the clk falling edge where rst_n rises: a read and a release in the
+  // last cycle in reset are ignored, those in the first cycle after it are
+  // errors, and a fill offered from that cycle is taken once CTRL has crossed
+  task automatic accesses_after_clk_reset(bit with_fill);
+    int unsigned first_out = cyc + 2;
+    int unsigned accepted = beats_accepted;
+    int unsigned deadline;
+    reader_mode_t mode = reader_mode;
+    reader_mode = READER_MANUAL;
+    tile_op(first_out - 1, 1'b1, 7'($urandom_range(127)), 2'($urandom_range(3)));
+    tile_op(first_out, 1'b1, 7'($urandom_range(127)), 2'($urandom_range(3, 1)));
+    if (with_fill) begin
+      dma_start_cyc = first_out;
+      send(fill_total(64, $urandom_range(96), random_order()));
+      deadline = first_out + snapshot_cycles();
+      while (beats_accepted == accepted) begin
+        @(negedge clk);
+        // CTRL crosses only once the pclk domain is out of reset as well
+        if (pclk_in_reset || presetn !== 1'b1) deadline = cyc + snapshot_cycles();
+        if (cyc > deadline) begin
+          fail("no beat accepted within 300 ns of the end of the resets");
+          break;
+        end
+      end
+    end
+    wait_ops_done();
+    reader_mode = mode;
+  endtask
+
+  // call on the pclk falling edge where presetn rises: the setup phase falls in
+  // the last cycle in reset and the access completes in the first cycle after it
+  task automatic access_after_pclk_reset(bit write);
+    bit [31:0] data;
+    bit err;
+    int unsigned done_pcyc;
+    int unsigned first_out = pcyc + 2;
+    apb_access_at(write, A_CTRL, 32'h1, data, err, done_pcyc, first_out - 1);
+    if (done_pcyc != first_out)
+      fail($sformatf("%s of CTRL ended in pclk cycle %0d, the first cycle after presetn is %0d",
+                     write ? "write" : "read", done_pcyc, first_out));
+  endtask
+
+  // the power-up reset from the flops' start state; a reset applied alone leaves
+  // the other domain as it started until that domain's own reset
+  task automatic power_up(int unsigned clk_cycles = 6, int unsigned pclk_cycles = 5, string order = "both",
+                          bit accesses = 1'b0);
+    case (order)
+      "clk_first": begin
+        presetn = 1'b1;
+        rst_n = 1'b0;
+        repeat (clk_cycles) @(negedge clk);
+        rst_n = 1'b1;
+        // the pclk domain has not been reset, so CTRL is not yet defined
+        if (accesses) accesses_after_clk_reset(1'b0);
+        @(negedge pclk);
+        presetn = 1'b0;
+        repeat (pclk_cycles) @(negedge pclk);
+        presetn = 1'b1;
+        if (accesses) access_after_pclk_reset($urandom_range(1));
+      end
+      "pclk_first": begin
+        rst_n = 1'b1;
+        presetn = 1'b0;
+        repeat (pclk_cycles) @(negedge pclk);
+        presetn = 1'b1;
+        if (accesses) access_after_pclk_reset($urandom_range(1));
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (clk_cycles) @(negedge clk);
+        rst_n = 1'b1;
+        if (accesses) accesses_after_clk_reset(1'b1);
+      end
+      default: begin
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        fork
+          begin
+            repeat (clk_cycles) @(negedge clk);
+            rst_n = 1'b1;
+            if (accesses) accesses_after_clk_reset(1'b1);
+          end
+          begin
+            repeat (pclk_cycles) @(negedge pclk);
+            presetn = 1'b1;
+            if (accesses) access_after_pclk_reset($urandom_range(1));
+          end
+        join
+      end
+    endcase
     wait_out_of_reset();
-    err_bits_known = 1'b1;
     exp_err_bits = '0;
+    // errors right after the resets need not set their bits
+    err_bits_known = !accesses;
+  endtask
+
+  // power-up at the minimum reset length with first-cycle accesses, then any
+  // fill taken in them drained
+  task automatic power_up_min();
+    power_up(reset_cycles, reset_cycles, power_up_order, 1'b1);
+    set_enable(1'b1);
+    wait_drained();
+    clear_err_bits();
+    check_regs();
   endtask
 
   // fill builders
@@ -1157,6 +1322,23 @@ module wdu_tb;
       wait_drained();
     end
 
+    // FILL_ERRORS is 16 bits and wraps, so its top bit needs 32768 bad fills;
+    // a lone value beat is the shortest bad fill, three cycles each
+    begin
+      beat_t lone;
+      int unsigned flood_start = cyc;
+      lone.kind = VALUE;
+      lone.last = 1'b1;
+      for (int k = 0; k < 32768; k++) begin
+        for (int i = 0; i < 8; i++) lone.data[32*i +: 32] = $urandom();
+        dma_queue.push_back(lone);
+      end
+      wait_dma_idle(120000);
+      note($sformatf("%0d bad fills in %0d cycles, FILL_ERRORS %0d", 32768, cyc - flood_start, model.fill_errors));
+      check_regs();
+      clear_err_bits();
+    end
+
     // a bad fill leaves its buffer to the next one
     set_enable(1'b0);
     send(fill_random(random_order()));
@@ -1404,6 +1586,14 @@ module wdu_tb;
     abort_traffic();
     reader_mode = READER_MANUAL;
     rst_n = 1'b1;
+    // CTRL belongs to the pclk domain and keeps its value
+    fork
+      begin
+        bit [31:0] data;
+        bit err;
+        apb_access(1'b0, A_CTRL, 32'h0, data, err);
+      end
+    join_none
     first_out = cyc + 2;
     tile_op(first_out - 1, 1'b1, {1'b0, 6'd3}, 2'b01);
     tile_op(first_out, 1'b1, {1'b1, 6'd9}, 2'b01);
@@ -1435,16 +1625,21 @@ module wdu_tb;
   endtask
 
   task automatic test_resets();
-    power_up(4, 4);
-    check_regs();
-    set_enable(1'b1);
+    power_up_min();
     reader_mode = READER_EAGER;
 
-    // rst_n alone in traffic
+    // rst_n alone in traffic, register reads included
     for (int round = 0; round < 2; round++) begin
       repeat (6) send(fill_random(random_order()));
-      wait_cycles($urandom_range(1500, 300));
-      clk_reset_in_traffic(round == 0 ? 4 : $urandom_range(12, 5));
+      apb_traffic_stop = 1'b0;
+      fork
+        apb_traffic(1'b0);
+        begin
+          wait_cycles($urandom_range(1500, 300));
+          clk_reset_in_traffic(round == 0 ? reset_cycles : $urandom_range(12, 5));
+          apb_traffic_stop = 1'b1;
+        end
+      join
       wait_drained();
       check_regs();
       clear_err_bits();
@@ -1473,38 +1668,49 @@ module wdu_tb;
           reader_noise_pct = 100;
           while (model.read_errors == errors_before) @(negedge clk);
           reader_noise_pct = 0;
-          repeat (round == 0 ? 1 : 4) @(negedge pclk);
+          if (round == 0) begin
+            while (prst_low_edges < reset_cycles) @(negedge pclk);
+          end else begin
+            repeat (4) @(negedge pclk);
+          end
           presetn = 1'b1;
+          if (round == 1) access_after_pclk_reset(1'b0);
         end
       join
-      if (round == 1) begin
-        apb_access(1'b0, A_ID, 32'h0, data, err, pclk_reset_end);
-        if (data !== ID_VALUE || err !== 1'b0) fail($sformatf("ID read in the first cycle after presetn gave %h", data));
-      end
+      // fills keep arriving until both buffers hold one that has not started,
+      // and the counts are compared only once the port has been idle a while
       wait_cycles(300);
+      wait_dma_quiet(snapshot_cycles());
       check_regs(2'b00, 1'b0, 1'b0, 32'h0000_0207);
       set_enable(1'b1);
       wait_drained();
       check_regs();
     end
 
-    // both at their minimum length
+    // both at their minimum length, with the accesses of the first cycle after each
     repeat (4) send(fill_random(random_order()));
     wait_cycles($urandom_range(1200, 200));
     fork
       begin
         @(negedge clk);
         rst_n = 1'b0;
-        repeat (3) @(negedge clk);
+        repeat (reset_cycles - 1) @(negedge clk);
         abort_traffic();
         rst_n = 1'b1;
+        accesses_after_clk_reset(1'b1);
       end
-      pclk_reset(4);
+      begin
+        @(negedge pclk);
+        presetn = 1'b0;
+        repeat (reset_cycles) @(negedge pclk);
+        presetn = 1'b1;
+        access_after_pclk_reset(1'b1);
+      end
     join
     wait_out_of_reset();
-    check_regs();
+    wait_drained();
     clear_err_bits();
-    set_enable(1'b1);
+    check_regs();
     send(fill_random(random_order()));
     wait_drained();
     check_regs();
@@ -1517,11 +1723,11 @@ module wdu_tb;
         begin
           @(negedge clk);
           rst_n = 1'b0;
-          repeat (3) @(negedge clk);
+          repeat (reset_cycles - 1) @(negedge clk);
           abort_traffic();
           rst_n = 1'b1;
         end
-        if (round == 1) pclk_reset(4);
+        if (round == 1) pclk_reset(reset_cycles);
       join
       reader_hold = 1'b0;
       wait_out_of_reset();
@@ -1538,7 +1744,7 @@ module wdu_tb;
   task automatic test_reset_sweep();
     bit [31:0] data;
     bit err;
-    power_up();
+    power_up_min();
     reader_mode = READER_EAGER;
 
     // rst_n in each cycle of a DMA burst, which starts with the CTRL crossing
@@ -1555,7 +1761,7 @@ module wdu_tb;
       send(burst);
       repeat (i + 1) @(negedge clk);
       rst_n = 1'b0;
-      repeat (3) @(negedge clk);
+      repeat (reset_cycles - 1) @(negedge clk);
       abort_traffic();
       rst_n = 1'b1;
       first_out = cyc + 2;
@@ -1581,25 +1787,29 @@ module wdu_tb;
       end
     end
 
-    // presetn in each cycle around an APB access
-    for (int offset = 0; offset < 12; offset++) begin
-      bit write = offset % 2;
-      apb_write(A_CTRL, 32'h0);
+    // presetn in each cycle around an APB access: ID read, CTRL written to the
+    // other value, CTRL read while 1; the monitor judges each by the cycle it ends in
+    for (int offset = 0; offset < 18; offset++) begin
+      int kind = offset % 3;
+      bit write = kind == 1;
+      bit ctrl_then = (kind == 2) || ($urandom_range(1) == 1);
+      apb_write(A_CTRL, {31'b0, ctrl_then});
       fork
         begin
-          repeat (offset / 2) @(negedge pclk);
+          repeat (offset / 3) @(negedge pclk);
           presetn = 1'b0;
-          repeat (4) @(negedge pclk);
+          repeat (reset_cycles) @(negedge pclk);
           presetn = 1'b1;
         end
         begin
           @(negedge pclk);
-          apb_access(write, write ? A_CTRL : A_ID, 32'h1, data, err);
-          if (!write && data !== ID_VALUE) fail($sformatf("ID read around presetn gave %h", data));
+          apb_access(write, (kind == 0) ? A_ID : A_CTRL, {31'b0, !ctrl_then}, data, err);
         end
       join
       wait_out_of_reset();
       check_reg(A_CTRL, {31'b0, exp_ctrl}, 32'hFFFF_FFFF, " CTRL after presetn");
+      // ENABLED follows CTRL through both crossings
+      settle();
       settle();
       check_reg(A_STATUS, {22'b0, exp_ctrl, 9'b0}, 32'h0000_0207, " STATUS.ENABLED after presetn");
     end
@@ -1610,11 +1820,12 @@ module wdu_tb;
       apb_write(A_CTRL, 32'h1);
       repeat (offset) @(negedge pclk);
       presetn = 1'b0;
-      repeat (4) @(negedge pclk);
+      repeat (reset_cycles) @(negedge pclk);
       presetn = 1'b1;
       wait_out_of_reset();
       settle();
       check_reg(A_CTRL, 32'h0);
+      settle();
       check_reg(A_STATUS, 32'h0, 32'h0000_0207, " STATUS.ENABLED after presetn");
       count_then = tiles_ready_count;
       send(fill_total(64, $urandom_range(200), random_order()));
@@ -1622,6 +1833,84 @@ module wdu_tb;
       wait_cycles(150);
       if (tiles_ready_count != count_then) fail("a fill drained after presetn cleared ENABLE");
       set_enable(1'b1, 1'b0);
+      wait_drained();
+    end
+    check_regs();
+  endtask
+
+  // both resets together start both crossings afresh, so that the rounds which
+  // follow repeat from one iteration to the next
+  task automatic restart_crossings();
+    @(negedge pclk);
+    presetn = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b0;
+    abort_traffic();
+    while (prst_low_edges < reset_cycles) @(negedge pclk);
+    presetn = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_out_of_reset();
+  endtask
+
+  task automatic check_counts(bit [31:0] status, bit [31:0] status_mask);
+    check_reg(A_GOOD_FILLS, {16'b0, model.good_fills}, 32'hFFFF_FFFF, " (counts)");
+    check_reg(A_FILL_ERRORS, {16'b0, model.fill_errors}, 32'hFFFF_FFFF, " (counts)");
+    check_reg(A_TILE_ERRORS, {model.release_errors, model.read_errors}, 32'hFFFF_FFFF, " (counts)");
+    check_reg(A_STATUS, status, status_mask, " (counts)");
+  endtask
+
+  task automatic test_reset_phase();
+    power_up_min();
+    reader_mode = READER_EAGER;
+
+    // rst_n in each clk cycle of the first CTRL and status rounds after a restart,
+    // with CTRL.ENABLE = 1 crossing; a DMA fill and tile accesses in its first cycle
+    for (int offset = 0; offset < 120; offset++) begin
+      restart_crossings();
+      fork
+        apb_write(A_CTRL, 32'h1);
+        begin
+          repeat (offset) @(negedge clk);
+          rst_n = 1'b0;
+          repeat (reset_cycles - 1) @(negedge clk);
+          abort_traffic();
+          rst_n = 1'b1;
+          accesses_after_clk_reset(1'b1);
+        end
+      join
+      fork
+        wait_drained();
+        begin
+          wait_good(1, 1000);
+          settle();
+          check_counts({22'b0, exp_ctrl, 9'b0}, 32'h0000_0200);
+        end
+      join
+    end
+
+    // presetn in each pclk cycle of the same rounds, with CTRL.ENABLE = 1 crossing
+    // and a fill on the DMA port; an access of CTRL in its first cycle
+    for (int offset = 0; offset < 16; offset++) begin
+      bit write = offset % 2;
+      restart_crossings();
+      send(fill_total(64, $urandom_range(96), random_order()));
+      fork
+        apb_write(A_CTRL, 32'h1);
+        begin
+          @(negedge pclk);
+          repeat (offset) @(negedge pclk);
+          presetn = 1'b0;
+          repeat (reset_cycles) @(negedge pclk);
+          presetn = 1'b1;
+          access_after_pclk_reset(write);
+        end
+      join
+      wait_good(1, 1000);
+      settle();
+      settle();
+      check_counts({22'b0, exp_ctrl, 9'b0}, 32'h0000_0200);
+      set_enable(1'b1);
       wait_drained();
     end
     check_regs();
@@ -1640,6 +1929,7 @@ module wdu_tb;
       "regs":        test_regs();
       "resets":      test_resets();
       "reset_sweep": test_reset_sweep();
+      "reset_phase": test_reset_phase();
       default:       fail({"unknown test ", test_name});
     endcase
   endtask
@@ -1647,6 +1937,10 @@ module wdu_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("reset_cycles=%d", reset_cycles));
+    // the reset tests take the power-up order from the seed unless told
+    if (!$value$plusargs("power_up=%s", power_up_order))
+      power_up_order = (seed % 3 == 1) ? "clk_first" : (seed % 3 == 2) ? "pclk_first" : "both";
     void'($urandom(seed));
     $display("[%s] seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     run_test();

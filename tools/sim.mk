@@ -20,12 +20,22 @@ SIM_RUNS ?= \
   +test=regs~+seed=9~+verilator+quiet \
   +test=resets~+seed=10~+verilator+rand+reset+2~+verilator+quiet \
   +test=reset_sweep~+seed=11~+verilator+quiet \
-  +test=resets~+seed=12~+verilator+rand+reset+2~+verilator+seed+22~+verilator+quiet
+  +test=reset_phase~+seed=12~+verilator+quiet \
+  +test=resets~+seed=12~+verilator+rand+reset+2~+verilator+seed+22~+verilator+quiet \
+  +test=resets~+seed=13~+verilator+rand+reset+2~+verilator+seed+23~+verilator+quiet \
+  +test=resets~+seed=14~+verilator+rand+reset+2~+verilator+seed+24~+verilator+quiet \
+  +test=reset_phase~+seed=14~+verilator+rand+reset+2~+verilator+seed+25~+verilator+quiet \
+  +test=reset_sweep~+seed=16~+verilator+rand+reset+2~+verilator+seed+26~+verilator+quiet
+
+# runs that must fail, with the message each must fail with: a reset one cycle
+# below the minimum of four
+SHORT_RESET_RUN := +test=resets~+seed=10~+reset_cycles=3~+verilator+quiet
+SHORT_RESET_MSG := rst_n held low for 3 clk cycles, the minimum is 4
 
 BENCH_DIR := build/bench
 SIM_DIR   := build/sim
 
-.PHONY: bench sim bench-build
+.PHONY: bench sim bench-build bench-short-reset
 
 bench-build: $(BENCH_DIR)/obj_dir/$(SIM_TOP)
 
@@ -54,6 +64,17 @@ bench: bench-build
 	echo "runs took $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
+
+bench-short-reset: bench-build
+	@args=$$(echo '$(SHORT_RESET_RUN)' | tr '~' ' '); \
+	log=$(BENCH_DIR)/short-reset.log; \
+	./$(BENCH_DIR)/obj_dir/$(SIM_TOP) $$args +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	grep -h '^BENCH FAIL \[' $$log | head -n 4; \
+	if [ "$$(tail -n 1 $$log)" = "BENCH FAIL" ] && grep -q '$(SHORT_RESET_MSG)' $$log; then \
+	  echo "$$args: failed as required"; \
+	else \
+	  echo "$$args: did not fail with '$(SHORT_RESET_MSG)'"; exit 1; \
+	fi
 
 $(SIM_DIR)/files.f: $(SIM_FILES)
 	mkdir -p $(SIM_DIR)
