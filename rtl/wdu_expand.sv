@@ -29,7 +29,9 @@ module wdu_expand (
   logic         e1_valid_q;
   logic [7:0]   e1_data_q [64];
   logic [63:0]  e1_bitmap_q;
-  logic         e1_shift_q [3][64];
+  // kept packed, since some readers number an unpacked [3][64] of bits from lane 63 down and then
+  // pair these flops with the wrong lanes
+  logic [63:0]  e1_shift_q [3];
   logic         row_valid_q;
   logic [511:0] row_data_q;
 

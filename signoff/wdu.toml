@@ -71,7 +71,3 @@ scheme = "qualified"
 from = ["u_regs.status_held"]
 to = ["u_regs.status_copy", "u_regs.fill_error", "u_regs.read_error", "u_regs.release_error"]
 reason = "status snapshot held while the request is raised, used only on the synchronized request"
-
-[[retimed]]
-registers = ["u_expand.*"]
-reason = "synthesis restructures the expansion network's shift-control and row registers; equivalence of the placed netlist with the RTL is proved separately (make equivalence)"
