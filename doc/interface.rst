@@ -232,7 +232,8 @@ Registers
 The register block is an APB slave on ``pclk`` with 32-bit registers at word addresses. Accesses have no wait
 state: in an access phase (``apb_psel`` and ``apb_penable`` at 1) ``apb_pready`` is 1, and a read returns its data
 in that cycle. An address outside the map gives ``apb_pslverr`` = 1, reads 0 and writes nothing. A write to a
-read-only register or field is ignored without an error.
+read-only register or field is ignored without an error. Outside the access phase of a read ``apb_prdata`` is 0, and
+outside an access phase ``apb_pslverr`` is 0, so the cluster can OR the responses of its slaves.
 
 .. list-table::
    :header-rows: 1

@@ -454,6 +454,14 @@ module wdu_tb;
       fail($sformatf("apb_pready %b in an access phase", apb_pready));
     end
 
+    // read data only in the access phase of a read, and an error only in an access phase
+    if (pclk_armed && !loose) begin
+      if (!(apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pwrite === 1'b0) && apb_prdata !== '0)
+        fail($sformatf("apb_prdata %h outside the access phase of a read", apb_prdata));
+      if (!(apb_psel === 1'b1 && apb_penable === 1'b1) && apb_pslverr !== 1'b0)
+        fail("apb_pslverr 1 outside an access phase");
+    end
+
     apb_done = pclk_armed && !pclk_in_reset && apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1;
     apb_rdata_sampled = apb_prdata;
     apb_err_sampled = apb_pslverr;
