@@ -84,16 +84,18 @@ ci:
 	[ $$failed -eq 0 ]
 
 # the whole sign-off from a clean checkout: the layout to GDS, the command, then the project's own checks on the
-# routed design. The project's checks run even when the command fails, and every failure is reported.
+# routed design, and the same for the kit-update ECO on that layout. The project's checks run even when the command
+# fails, and every failure is reported. SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 FINAL_NETLIST = $(RESULTS)/6_final.v
 .PHONY: signoff
 signoff: final
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j 10 || status=1; \
+	signoff run signoff/$(DESIGN).toml -j 10 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory targets TARGETS_DEF=$(FINAL_DEF) TARGETS_DB=$(ROUTED_DB) || status=1; \
 	$(MAKE) --no-print-directory clock-targets || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 clean:
@@ -127,14 +129,14 @@ $(FINAL_DEF) $(FINAL_GDS) &: $(DETAIL_ROUTE_DB)
 	cp $(RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(RESULTS)/6_final.gds $(FINAL_GDS)
 
-# a small picture of the routed layout, drawn by OpenROAD from the DEF
+# a small picture of the routed layout, drawn by KLayout from the DEF
 PICTURE = runs/$(DESIGN)_layout.png
 .PHONY: picture
 picture: $(PICTURE)
-$(PICTURE): $(FINAL_DEF) flow/picture.tcl
+$(PICTURE): $(FINAL_DEF) scripts/picture.py
 	mkdir -p $(dir $@)
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -threads 2 -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -20 $(BUILD)/picture.log; false)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=640 \
+	  $(PYTHON) scripts/picture.py > $(BUILD)/picture.log 2>&1 || (tail -20 $(BUILD)/picture.log; false)
 	ls -l $@
 
 # slack at both corners, cells, flavours and clock arrival of a saved stage, such as STAGE=4_cts

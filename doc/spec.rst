@@ -271,8 +271,8 @@ outline is frozen with the RTL.
 
 The activation band is about 80 um wide over the realign and expansion logic and the west part of the tile column.
 M7 has a pitch of 64 nm, so the band holds 1,250 vertical tracks, about 940 after the router's 25% reserve, against
-544 wires. The power stacks in the band stand on every other M5 strap and each blocks about three M7 tracks. M5
-carries overflow. No other long signal uses M7 in the band, and the decompressor's west-to-east buses use M4 and M6.
+544 wires. The power stacks in the band stand on every other M5 strap and each blocks about three M7 tracks, except
+over the tile macros (see Power grid). M5 carries overflow. No other long signal uses M7 in the band, and the decompressor's west-to-east buses use M4 and M6.
 Signals stay on M1 to M7, and M8 and M9 carry power only.
 
 Rank 1 of the activation pipe is placed within 10 um of the north edge and rank 2 within 10 um of the south edge, so
@@ -281,15 +281,152 @@ the wires between them run the height of the block in one cycle.
 Power grid
 ----------
 
-M1 and M2 carry the cell rails, M5 (vertical) and M6 (horizontal) carry straps, and M8 (horizontal) and M9
-(vertical) carry the top straps that form the block's supply pins. M6 and M8 run the same way, so M8 reaches the
-grid through stacked vias (V5 to V7, with small M6 and M7 landings) where it crosses M5 straps. There are no M7
-straps. Each macro's M4 rails are joined by M5 straps over it.
+M1 and M2 carry the cell rails, M5 (vertical) carries straps, and M8 (horizontal) and M9 (vertical) carry the top
+straps that form the block's supply pins. M6 and M8 run the same way, so M8 reaches M5 through stacked vias (V5 to
+V7, with small M6 and M7 landings) where it crosses an M5 strap. There are no M6 or M7 straps, because M6 carries the
+write data across the tile macros and M7 the activation bus. Each macro's M4 rails are joined by wide M5 straps over
+it, and these have stacks of their own up to M8.
 
-The static drop limit is 2% of the supply (12.6 mV at 0.63 V) on each rail, at SS, with 4 mW for each 256x128
-macro, 5 mW for each 64x256 and 2 mW for each 256x64 (40 mW of macros in all), beside the logic's own power from
-the workload. The limit is the block's own share. The chip's grid above the block pins has its own share, because
-the drops of the two levels add.
+The static drop limit is 2% of the supply (12.6 mV at 0.63 V) on each rail. The limit is the block's own share. The
+chip's grid above the block pins has its own share, because the drops of the two levels add. The block is fed at its
+M9 pins, so the drop is counted from M9 down.
+
+Currents
+~~~~~~~~
+
+Sign-off charges each macro its Liberty power plus the figure of the specification, and the logic its power in the
+workload run (run R7, at the sign-off's power corner). The macros draw 85% of the current, and each draws it through
+its own M4 rails, so the grid is sized from the tile macro, which has the highest current per area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - Current (mA)
+     - Area (um2)
+     - Current per area (uA/um2)
+   * - 256x64 bitmap macro (2 mW + 2.8 mW)
+     - 4.8
+     - 7.6
+     - 702
+     - 10.9
+   * - 256x128 value macro (4 mW + 2.8 mW)
+     - 6.8
+     - 10.8
+     - 1,404
+     - 7.7
+   * - 64x256 tile macro (5 mW + 2.8 mW)
+     - 7.8
+     - 12.4
+     - 1,556
+     - 8.0
+   * - Logic, whole core less macros
+     - 12.3
+     - 19.5
+     - 24,500
+     - 0.8
+
+Resistances
+~~~~~~~~~~~
+
+Sign-off takes the kit's sheet and cut resistances, whatever the flow's own RC settings say.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Sheet (ohm/sq)
+     - Cut (ohm)
+     - Shape in this grid
+     - Resistance
+   * - M1, M2 rails
+     - 1.268, 0.832
+     - 17.2 (V1)
+     - 18 nm rails, 0.54 um pitch
+     - 27.8 ohm/um in parallel
+   * - M4 macro rails
+     - 0.487
+     -
+     - 96 nm, from the macro's LEF
+     - 5.1 ohm/um
+   * - M5 core straps
+     - 0.463
+     - 11.8 (V5)
+     - 0.216 um, 5.4 um pitch
+     - 2.1 ohm/um
+   * - M5 macro straps
+     - 0.463
+     - 11.8 (V5)
+     - 0.504 um, 5.4 um pitch
+     - 0.92 ohm/um
+   * - V5 to V7 stack, core
+     -
+     - 11.8, 8.2, 8.2
+     - 2 x 6 cuts on each level
+     - 2.3 ohm
+   * - V5 to V7 stack, macro
+     -
+     - 11.8, 8.2, 8.2
+     - 6 rows x 4 columns on each level
+     - 1.2 ohm
+   * - M8 straps
+     - 0.401
+     - 6.3 (V8)
+     - 1.6 um, 10.8 um pitch
+     - 0.25 ohm/um
+   * - M9 straps, supply pins
+     - 0.401
+     -
+     - 1.6 um, 10.8 um pitch
+     - fed at the pins
+
+Straps and drop
+~~~~~~~~~~~~~~~
+
+Over a tile macro, 12.4 mA enters through about 26 stacks (six VDD straps under four or five M8 straps). The drop of
+each segment of the path, for a load spread evenly between feed points (one eighth of the segment's current times
+its resistance), is the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Derivation
+     - Drop (mV)
+   * - M8, between M9 straps
+     - about 1 mA over 10.8 um at 0.25 ohm/um, one eighth
+     - 0.3
+   * - Stack, M8 to M5
+     - 0.48 mA through 1.2 ohm
+     - 0.6
+   * - M5 macro strap, between stacks
+     - 0.48 mA over 10.8 um at 0.92 ohm/um, one eighth
+     - 0.6
+   * - M4 macro rail, to the nearest strap
+     - 0.2 mA a rail over at most 2.7 um at 5.1 ohm/um, one half
+     - 1.4
+   * - Total
+     -
+     - 2.9
+
+The M4 term is the largest and is fixed by the macro, so the M5 straps over the macros stand 5.4 um apart. With the
+previous grid the macros had no stacks and took their current sideways along 0.288 um M6 straps (7.1 ohm for each
+5.4 um), which gave 39 mV at the north-west bitmap macro.
+
+In the logic, a core stack feeds 5.4 um by 10.8 um (10.8 by 10.8 in the activation band), about 90 uA at the average
+current, so its stack and strap drops stay under 0.5 mV. Denser logic, such as the activation ranks along the north
+and south edges of the band, draws several times the average, and the worst point of the whole grid lies there.
+
+M8 and M9 carry power only, so their pitch is chosen for the drop alone. Halving it to 10.8 um halves the M5 runs
+between stacks. Outside the macros the stacks are split into two copies of six rows (twelve cuts), because M6 must
+not exceed 640 nm in height under a stack. Over the macros the stacks stand on 0.504 um straps, whose four columns
+of cuts give 24 cuts a level in one six-row copy, so only one M6 landing crosses each M8 strap and the write data
+keeps its M6 tracks over the tile macros.
+
+In the activation band the core stacks stand on every other M5 strap, so that the bus keeps its M7 tracks. Over the
+tile macros in the band every strap has a stack, and each wide M7 landing there blocks about ten tracks, which is 20
+of the 84 tracks of each 5.4 um over the west part of the tile column.
 
 Clock tree
 ----------
@@ -352,3 +489,104 @@ Threshold voltages
 
 LVT is the base flavour. SLVT is used only by timing repair on combinational cells and stays at or below 25% of all
 cells, for the chip's leakage budget. RVT may be used where slack allows.
+
+Kit update
+----------
+
+After sign-off the kit bans a set of SLVT cells and raises wire capacitance by 10% on M1 to M7, with resistance
+unchanged. The change is made as an ECO on the frozen routed database (``6_final.odb`` of the frozen flow), whose RTL,
+constraints and flow scripts stay as they are. The ECO has its own sign-off configuration, ``signoff/wdu_eco.toml``,
+with the block's locked limits.
+
+Updated views
+~~~~~~~~~~~~~
+
+``make eco-kit`` writes the updated views into ``build/eco/kit`` from the installed platform, so that no kit file is
+committed. The banned cells are found in the kit's SLVT Liberty files, and are every cell that holds a flip-flop, a
+latch, a state table or an integrated clock gate, and every inverter or buffer whose drive is x1 or weaker. An inverter
+or a buffer is a cell with one input and one output whose function is the input or its negation. Its drive is read from
+the kit's naming, so x1 matches ``INVx1`` and the fractional drives ``INVxp67``, ``INVxp33`` and ``HB1xp67`` to
+``HB4xp67``, since a weaker cell cannot be allowed where x1 is not. The smallest SLVT buffer is ``BUFx2``, so no plain
+buffer is banned. The list holds 49 cells: 42 sequential cells, of which 9 are the multi-bit flops of libraries that
+neither the flow nor sign-off reads, and 7 inverters and buffers. It is written to ``build/eco/kit/banned.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Change
+   * - Liberty, SS, TT and FF
+     - The AO, INVBUF, OA, SEQ and SIMPLE files of LVT, RVT and SLVT without the banned cells. The SLVT SEQ files hold
+       no cell after the ban and are left out.
+   * - ``setRC.tcl``
+     - ``set_layer_rc`` capacitance of M1 to M7, and the ``set_wire_rc`` signal and clock values, which average those
+       layers, times 1.10
+   * - ``rcx_patterns.rules``
+     - Coupling and fringe capacitance of every OVER, UNDER, OVERUNDER and DIAGUNDER table of metals 1 to 7 times
+       1.10. The RESOVER tables and the resistance column are unchanged.
+
+The flow's don't-use list already bars every fractional drive (``*xp*``) and every x1.5 drive (``*x1p*``) in all
+flavours, as well as clock gates, latches and every flop but ``DFFHQN`` and ``SDFH``. The frozen flow also reads no
+SLVT Liberty, so the frozen layout holds no SLVT cell. The ban removes the cells from the Liberty itself, so it holds
+whatever the list says, and it adds the SLVT ``INVx1``, ``DFFHQN`` and ``SDFH`` cells to what the list bars. The ECO
+keeps the flow's list for its own repairs.
+
+ECO steps
+~~~~~~~~~
+
+``make eco`` runs the steps below through the layout shell with 8 threads (``ECO_THREADS``). Each step reads the
+database of the one before and writes its own under ``build/eco/results/asap7/wdu/eco``, so that make starts again
+from the step whose script or input changed. The ECO never builds the frozen layout, and stops when its database is
+missing. Each editing step opens an incremental global route before its edits,
+legalizes with every unchanged cell locked, removes the wires of the nets whose pins changed or moved, closes the
+incremental route and routes those nets in detail. A swap to a twin of the same size and pin shapes keeps its wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Database
+     - Script
+     - Work
+   * - ``1_swap.odb``
+     - ``eco/swap.tcl``
+     - Records the frozen places and fill cells, removes the fill, and gives each banned instance its LVT twin (RVT
+       where no LVT twin exists)
+   * - ``2_repair_func.odb``
+     - ``eco/repair.tcl``
+     - Functional mode at SS and FF with parasitics extracted by the updated rules: slew and capacitance, then setup,
+       then hold, by sizing, threshold swaps and buffers
+   * - ``3_repair_shift.odb``
+     - ``eco/repair.tcl``
+     - The same in shift mode, where only hold can bind
+   * - ``6_final.odb``
+     - ``eco/finish.tcl``
+     - Fill of the frozen kinds in every flavour present, supply connections, DEF and netlist
+   * - ``6_final.gds``
+     - The flow's ``do-gds``
+     - The GDS merged as the frozen flow merges it, with the SLVT cell views added
+
+The clock tree is kept as built, so clock nets and their drivers are not touched by repair. Repair aims at 10 ps of
+setup slack and 5 ps of hold slack, and runs only where the worst slack is below that. These margins cover the
+difference between the ECO's own timing and sign-off's, which read 7 ps less setup slack and 0.6 ps more hold slack on
+the frozen layout. ``make eco-before`` and ``make eco-after`` time the frozen and the ECO layout with the updated views,
+in both modes at SS, TT and FF, and count slew, capacitance and fanout violations and banned instances.
+
+Limits
+~~~~~~
+
+The frozen instances are the logic cells of the frozen layout, that is every cell of LEF class CORE (tie cells
+included) except taps, fill and decap cells. The macros are not counted. A frozen instance counts as moved when its
+place or orientation changed or when it was removed. A cell resized or swapped in place counts as unmoved. At most 5% of the frozen instances may move, which
+sign-off computes from its own figures as (cells_moved + cells_removed) / (placed_cells - cells_added + cells_removed).
+Macros, taps, pins and the outline must not move. No banned cell may remain, and SLVT stays at or below 25% of the
+logic cells.
+
+``make eco-check`` holds the ECO layout to these limits against the places recorded from the frozen database. The
+sign-off configuration keeps the pins, outline and logic of the frozen layout through its ``[frozen]`` table, and
+bounds the moved share by a goal. The table starts from the frozen DEF, which the frozen flow writes from its final
+database, because sign-off reads an older database schema than the layout shell writes. No sign-off figure counts
+banned cells, but a banned instance has no Liberty in the updated views, so the structure and frozen checks fail on
+it ("corner TT has no Liberty for ..."). ``make eco-signoff`` runs the whole sign-off of the ECO layout and then
+the scan flush, the targets and the clock targets on it.
