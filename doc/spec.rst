@@ -295,7 +295,7 @@ Currents
 ~~~~~~~~
 
 Sign-off charges each macro its Liberty power plus the figure of the specification, and the logic its power in the
-workload run (run R7, at the sign-off's power corner). The macros draw 85% of the current, and each draws it through
+workload run (run R6). The macros draw 85% of the current, and each draws it through
 its own M4 rails, so the grid is sized from the tile macro, which has the highest current per area.
 
 .. list-table::
@@ -358,8 +358,8 @@ Sign-off takes the kit's sheet and cut resistances, whatever the flow's own RC s
    * - M5 macro straps
      - 0.463
      - 11.8 (V5)
-     - 0.504 um, 5.4 um pitch
-     - 0.92 ohm/um
+     - 0.408 um, 5.4 um pitch
+     - 1.13 ohm/um
    * - V5 to V7 stack, core
      -
      - 11.8, 8.2, 8.2
@@ -401,14 +401,14 @@ its resistance), is the following.
      - 0.48 mA through 1.2 ohm
      - 0.6
    * - M5 macro strap, between stacks
-     - 0.48 mA over 10.8 um at 0.92 ohm/um, one eighth
-     - 0.6
+     - 0.48 mA over 10.8 um at 1.13 ohm/um, one eighth
+     - 0.7
    * - M4 macro rail, to the nearest strap
      - 0.2 mA a rail over at most 2.7 um at 5.1 ohm/um, one half
      - 1.4
    * - Total
      -
-     - 2.9
+     - 3.0
 
 The M4 term is the largest and is fixed by the macro, so the M5 straps over the macros stand 5.4 um apart. With the
 previous grid the macros had no stacks and took their current sideways along 0.288 um M6 straps (7.1 ohm for each
@@ -420,8 +420,8 @@ and south edges of the band, draws several times the average, and the worst poin
 
 M8 and M9 carry power only, so their pitch is chosen for the drop alone. Halving it to 10.8 um halves the M5 runs
 between stacks. Outside the macros the stacks are split into two copies of six rows (twelve cuts), because M6 must
-not exceed 640 nm in height under a stack. Over the macros the stacks stand on 0.504 um straps, whose four columns
-of cuts give 24 cuts a level in one six-row copy, so only one M6 landing crosses each M8 strap and the write data
+not exceed 640 nm in height under a stack. Over the macros the stacks stand on 0.408 um straps (the widest that the deck's M5 width rule allows), whose columns
+of cuts give about 24 cuts a level in one six-row copy, so only one M6 landing crosses each M8 strap and the write data
 keeps its M6 tracks over the tile macros.
 
 In the activation band the core stacks stand on every other M5 strap, so that the bus keeps its M7 tracks. Over the

@@ -68,7 +68,16 @@ Overflow is global-route overflow in tracks. A record of each run that decided s
      - +25.3
      - 0
      - +7.9
-     - not recorded
+     - 98 tracks (a flow run of R6's scripts, not R6 itself)
      - 0 router, 0 deck
      - 183.4 x 214.9
      - ``r6_second_signoff``
+   * - R7
+     - detailed route, GDS, whole sign-off
+     - +37.5
+     - 0
+     - +0.5
+     - 49 tracks (flow run)
+     - 0
+     - 183.4 x 214.9
+     - ``r7_grid_and_tile_branch``
