@@ -13,14 +13,8 @@ proc logic {type} {
   expr {[string match CORE* $type] && $type ni {CORE_SPACER CORE_WELLTAP}}
 }
 
-set banned {}
-set listing [open $::env(ECO_KIT)/banned.txt]
-foreach line [split [read $listing] \n] {
-  if {[llength $line]} {
-    dict set banned [lindex $line 0] 1
-  }
-}
-close $listing
+source eco/banned.tcl
+set banned [banned_cells]
 
 # frozen places
 set frozen {}

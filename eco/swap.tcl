@@ -29,14 +29,8 @@ close $fill_file
 remove_fillers
 
 # banned cells
-set banned {}
-set listing [open $::env(ECO_KIT)/banned.txt]
-foreach line [split [read $listing] \n] {
-  if {[llength $line]} {
-    dict set banned [lindex $line 0] [lrange $line 1 end]
-  }
-}
-close $listing
+source eco/banned.tcl
+set banned [banned_cells]
 
 # twins in LVT, or else RVT. A twin of the same size and pins is swapped before the routing session, which would
 # take the wires off its nets.

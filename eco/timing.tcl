@@ -41,14 +41,8 @@ append summary [format " slew %d cap %d fanout %d" [sta::max_slew_violation_coun
   [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 
 # banned and slvt cells
-set banned {}
-set listing [open $::env(ECO_KIT)/banned.txt]
-foreach line [split [read $listing] \n] {
-  if {[llength $line]} {
-    dict set banned [lindex $line 0] 1
-  }
-}
-close $listing
+source eco/banned.tcl
+set banned [banned_cells]
 set cells 0
 set slvt 0
 set found 0

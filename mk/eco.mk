@@ -29,7 +29,7 @@ $(1)/wdu.spef: $(2) $(ECO_KIT)/banned.txt eco/extract.tcl
 	$(ECO_ENV) ECO_DB=$(2) ECO_SPEF=$$@ $(LAYOUT_SHELL) eco/extract.tcl > $(1)/extract.log 2>&1 \
 	  || (tail -20 $(1)/extract.log; false)
 
-$(1)/timing_%.txt: $(1)/wdu.spef eco/timing.tcl eco/views.tcl $(wildcard constraints/*.sdc)
+$(1)/timing_%.txt: $(1)/wdu.spef eco/timing.tcl eco/views.tcl eco/banned.tcl $(wildcard constraints/*.sdc)
 	$(ECO_ENV) ECO_DB=$(2) ECO_SPEF=$(1)/wdu.spef ECO_MODE=$$(word 1,$$(subst _, ,$$*)) \
 	  ECO_CORNERS=$$(word 2,$$(subst _, ,$$*)) $(LAYOUT_SHELL) eco/timing.tcl > $$@.log 2>&1 \
 	  || (tail -20 $$@.log; false)
@@ -54,7 +54,7 @@ ECO_SETUP_MARGIN = 10
 ECO_SETUP_ROUNDS = 4
 ECO_HOLD_MARGIN = 5
 ECO_STEP = $(ECO_ENV) $(LAYOUT_SHELL)
-ECO_SHARED = eco/views.tcl eco/edit.tcl $(ECO_KIT)/banned.txt
+ECO_SHARED = eco/views.tcl eco/edit.tcl eco/banned.tcl $(ECO_KIT)/banned.txt
 
 $(ECO_RESULTS)/1_swap.odb: $(ECO_START) eco/swap.tcl $(ECO_SHARED)
 	mkdir -p $(ECO_RESULTS)
