@@ -104,6 +104,26 @@ proc delay_branch {insts driver x y name lead} {
     set stage_delay [expr {$miss - $next_miss}]
     set miss $next_miss
   }
+
+  # a whole stage is about 20 ps, so the branch's own buffers are sized to take up the rest of the miss
+  foreach pass {1 2} {
+    foreach buffer $branch {
+      set best [[$buffer getMaster] getName]
+      set best_miss $miss
+      foreach size {2 3 4 5 6f 8 10 12 16f} {
+        set master BUFx${size}_ASAP7_75t_L
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        set arrival [mean_arrival $insts]
+        set trial [expr {[register_mean] - $lead - $arrival}]
+        if {abs($trial) < abs($best_miss)} {
+          set best $master
+          set best_miss $trial
+        }
+      }
+      $buffer swapMaster [[ord::get_db] findMaster $best]
+      set miss $best_miss
+    }
+  }
   foreach buffer $branch {
     set_dont_touch [get_cells [$buffer getName]]
   }
