@@ -81,3 +81,12 @@ Overflow is global-route overflow in tracks. A record of each run that decided s
      - 0
      - 183.4 x 214.9
      - ``r7_grid_and_tile_branch``
+   * - R8
+     - detailed route, GDS, whole sign-off with record, ECO
+     - +31.0
+     - 0
+     - +2.9
+     - 103 tracks
+     - 0
+     - 183.4 x 214.9
+     - ``r8_clean_build``
