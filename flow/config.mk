@@ -18,8 +18,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 
 # floorplan
 # starting utilization: cells after the scan swap, taps and macros over the core. outline.tcl turns it into
-# DIE_AREA and CORE_AREA, with the height set by the tallest macro column.
+# DIE_AREA and CORE_AREA, with the height set by the tallest macro column. FROZEN_DIE_AREA is the outline frozen with
+# the RTL, which later netlists keep.
 export CORE_UTILIZATION = 48
+export FROZEN_DIE_AREA = 183.384 214.920
 export CORE_MARGIN = 2
 export PRE_FLOORPLAN_TCL = flow/outline.tcl
 export FOOTPRINT_TCL = flow/floorplan.tcl

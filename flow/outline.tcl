@@ -70,11 +70,28 @@ set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
 set die_width [expr {$core_right + $core_left}]
 set die_height [expr {$core_top + $core_bottom}]
+puts [format "outline: die %.3f x %.3f um for the starting utilization" $die_width $die_height]
+
+# the outline is frozen with the RTL, so a later netlist keeps it and only its utilization moves
+if {[info exists ::env(FROZEN_DIE_AREA)]} {
+  lassign $::env(FROZEN_DIE_AREA) die_width die_height
+  set core_right [expr {$die_width - $core_left}]
+  if {abs($die_height - $core_top - $core_bottom) > 1e-6} {
+    error "outline: the frozen die height $die_height does not fit the tallest macro column"
+  }
+  set core_width [expr {$core_right - $core_left}]
+  set sites [expr {round($core_width / $site_width)}]
+  if {abs($sites * $site_width - $core_width) > 1e-6} {
+    error "outline: the frozen core width $core_width is not a whole number of sites"
+  }
+  set aspect [expr {max($core_height, $core_width) / min($core_height, $core_width)}]
+}
 puts [format "outline: cells %.1f um2 after the scan swap, taps %.1f um2, macros %.1f um2" \
   $cell_area $tap_area_total $macro_area]
 puts [format "outline: core %.3f x %.3f um (%d rows, %d sites), %.1f um2, aspect %.3f" \
   $core_width $core_height $rows $sites [expr {$core_width * $core_height}] $aspect]
-puts [format "outline: die %.3f x %.3f um, %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+puts [format "outline: die %.3f x %.3f um, %.1f um2, utilization %.2f%%" $die_width $die_height \
+  [expr {$die_width * $die_height}] [expr {100.0 * ($cell_area + $tap_area_total + $macro_area) / ($core_width * $core_height)}]]
 if {$aspect > 1.2} {
   error "outline: core aspect $aspect is over 1.2"
 }
