@@ -219,6 +219,55 @@ foreach inst [$block getInsts] {
   puts [format "cts: %s clocked %.1f ps ahead of the registers" [$inst getName] [expr {$register_mean - $arrival}]]
 }
 
+# the repair can rebuild a port buffer into the gate behind it (dma_valid in one build), and every port must
+# keep its buffer
+proc port_cells {} {
+  set cells {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+      lappend cells [$iterm getInst] [$port getName]
+    }
+  }
+  return $cells
+}
+set port_buffers 0
+foreach {inst port} [port_cells] {
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    incr port_buffers
+  }
+}
+puts "cts: $port_buffers port buffers kept from the repair"
+
 repair_timing_helper
+
+# a port that the repair joined to logic gets a buffer again, ahead of the loads that are not buffers
+set port_loads [dict create]
+foreach {inst port} [port_cells] {
+  if {[regexp {^(BUF|TIE)} [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq [[[ord::get_db_block] findBTerm $port] getNet]} {
+      dict lappend port_loads $port [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+dict for {port loads} $port_loads {
+  set name [regsub -all {\W} $port _]
+  insert_buffer -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${name}_port_buffer -net_name ${name}_port
+  puts "cts: $port buffered again ahead of [llength $loads] loads"
+}
+estimate_parasitics -placement
 detailed_placement
 check_placement -verbose
+
+set unbuffered {}
+foreach {inst port} [port_cells] {
+  if {![regexp {^(BUF|TIE)} [[$inst getMaster] getName]]} {
+    lappend unbuffered "$port ([$inst getName])"
+  }
+}
+if {[llength $unbuffered]} {
+  error "cts: ports meet cells other than buffers after the repair: [join $unbuffered {, }]"
+}
