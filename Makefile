@@ -21,7 +21,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   DONT_USE_CELLS='$(DONT_USE)' -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 include $(sort $(wildcard tools/*.mk))
-include $(wildcard mk/*.mk)
+include $(sort $(wildcard mk/*.mk))
 
 .PHONY: signoff-bench synth floorplan place check-place check-floorplan timing early ci clean
 

@@ -147,37 +147,38 @@ the specification by a reviewer who had no part in it.
        stacks on every other strap only, and a hand estimate at 3.6 times the average current gives about 4.7 mV
        there, against under 0.5 mV claimed for a logic stack.
      - moderate
-     - No grid change, since the bus needs those M7 tracks. The derivation must add the strip case (open).
-     - R7 ir: 6.34 mV at (139.7, 204.9), in that strip
+     - No grid change, since the bus needs those M7 tracks. The derivation now has the strip case, with the drop by
+       segment along the measured path (5.9 mV, of which 3.7 mV on the M1 and M2 rails).
+     - R8 ir: 5.92 mV at (139.5, 204.9), in that strip
    * - GR-2
      - The macro table puts a whole rail's 0.2 mA through 2.7 um of M4, and leaves out the M5 run past the last stack
        at each macro end (9.2 um on ``tile0_hi``, about 1.7 mV).
      - minor
-     - The table must be redone with the end run (open).
-     - R7 ir
+     - The table now has the end run (2.1 mV) and the M4 term between straps (0.1 mV), 3.1 mV in all.
+     - R8 ir: 3.3 to 3.9 mV at the tile macros
    * - GR-3
      - The grid is said to be sized from the tile macro for its current per area, but the bitmap macro has the
        highest (10.9 against 8.0 uA/um2).
      - minor
-     - The reason is the tile's end run (open in the text).
-     - R7 ir
+     - The text now sizes from the tile macro for its current and its end run, and gives both measured figures.
+     - R8 ir: 3.5 to 3.6 mV at the bitmap macros
    * - GR-4
      - 0.504 um M5 straps break the deck's 480 nm M5 width rule, passed only as a stock class.
      - minor
      - Straps made 0.408 um.
-     - no whole run yet
+     - R8 drc: no M5 width marker
    * - GR-5
      - Stale figures: core stacks now have two columns of cuts and block about five M7 tracks each; the band is 77.2 um
        (1,206 tracks). Recomputed, 797 tracks remain after the reserve for 544 wires.
      - minor
-     - Text to be updated (open). The budget holds.
-     - R7 routing, 0 violations
+     - Text updated: 1,206 tracks, 905 after the reserve, about 110 blocked by landings, about 795 left.
+     - R8 routing, 0 violations
    * - GR-6
      - Dropping the M6 straps gains only about 15 M6 tracks over a tile macro, since the halved M8 pitch doubles the
        landing rows.
      - minor
-     - The reason in the text must be restated (open).
-     - flow runs of R7's scripts, overflow 49 tracks
+     - Reason restated: the stacks make M6 straps unnecessary for the drop, and the tracks gained are few.
+     - R8 ir and routing
    * - GR-7
      - The hand-off notes give ten M8 and nine M9 pin straps per net (now 20 and 17) and no contact pitch for the
        cluster's grid, whose own drop along an M9 strap grows as the square of that pitch.

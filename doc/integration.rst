@@ -90,11 +90,17 @@ cycles. The array schedule may rely on both numbers.
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, on M9 vertical straps at the top of the block's grid. M8 carries
-horizontal straps below them. The cluster's grid connects on M9 over the whole block. Signals use M1 to M7 only. The
-block's own static drop limit is 2% of the supply on each rail with its pins held at the nominal supply, and the
-drop of the cluster grid above the pins adds to that figure. The current layout does not yet meet it (see the
-README).
+The block has one supply pair, ``VDD`` and ``VSS``, on M9 vertical straps at the top of the block's grid, 17 for
+each net at a pitch of 10.8 um. M8 carries horizontal straps below them. The cluster's grid connects on M9 over the
+whole block. Signals use M1 to M7 only. The block's own static drop limit is 2% of the supply on each rail with its
+pins held at the nominal supply, and the drop of the cluster grid above the pins adds to that figure. The README
+gives the measured drop.
+
+The pins are taken as ideal, so the current that runs along an M9 strap between two of the cluster's contacts is the
+cluster's share. The strap over the tile column carries the most, 27 mA of the block's 128 mA on ``VDD``, and up to
+166 uA per um of its length (run R8). An M9 strap of 1.6 um has 0.25 ohm/um, so with contacts P um apart the drop
+midway between them is about 5.2 P\ :sup:`2` uV. Contacts at most 20 um apart on every M9 strap keep it within
+2.1 mV.
 
 Test
 ----
@@ -108,11 +114,11 @@ Hand-off views
 ``make handoff`` writes the views of the block into ``build/handoff/`` from a routed database and the DEF, GDS and
 netlist that the flow wrote from it. The inputs are named by ``HANDOFF_DB``, ``HANDOFF_DEF``, ``HANDOFF_GDS`` and
 ``HANDOFF_NETLIST``, which default to the frozen layout (``6_final.odb``, ``final.def``, ``final.gds`` and
-``6_final.v``), so the ECO's database is handed off by setting them. ``HANDOFF_RCX_RULES`` names the extraction
-rules and must then point at the updated kit's copy. Every view is a make target of its own, so a second run rebuilds
+``6_final.v``). The released views are those of the kit-update ECO, made with ``make handoff-eco``, which sets them to
+the ECO's database and ``HANDOFF_RCX_RULES`` to the updated kit's extraction rules. Every view is a make target of its own, so a second run rebuilds
 only what its inputs changed. The checks below run on every build and leave their figures in
-``build/handoff/check.txt``, which is written only when all of them pass. From the frozen layout the whole set took
-49 to 55 s in two runs, one four-thread session at a time.
+``build/handoff/check.txt``, which is written only when all of them pass. The figures below are those of the ECO
+layout of run R10.
 
 .. list-table::
    :header-rows: 1
@@ -147,12 +153,12 @@ only what its inputs changed. The checks below run on every build and leave thei
      - The port-budget procedures, replaced by their results
 
 The GDS is checked against the DEF that sign-off reads. It must have the single top cell ``wdu``, the DEF's outline
-(183.384 x 214.920 um) and, master by master, the DEF's placed cells (120,164 of 170 masters). The DEF must in turn
+(183.384 x 214.920 um) and, master by master, the DEF's placed cells (122,740 of 167 masters). The DEF must in turn
 have the database's instance count and die area.
 
 The abstract has the full outline, the 1,992 signal pins (904 shapes on M4 at the west and east edges, 544 each on M5
 and M7 at the north and south edges) and the two supply pins. ``VDD`` (class POWER) and ``VSS`` (class GROUND) each
-take the block's own straps as pin shapes, ten horizontal ones on M8 and nine vertical ones on M9. Every layer that
+take the block's own straps as pin shapes, 20 horizontal ones on M8 and 17 vertical ones on M9. Every layer that
 the block uses, M1 to M9 and the threshold-voltage layers, is obstructed over the whole outline, so the cluster routes
 no signal across the block and reaches its supply only through these pins. The check reads the abstract back with
 ``read_lef`` and fails unless both supply nets have shapes on M8 and on M9, the outline equals the die and the
@@ -162,8 +168,7 @@ The timing models are written from the functional constraints as ``write_sdc`` g
 ``set_driving_cell`` lines, because ``write_timing_model`` counts an input's driving cell into every arc, the clock
 port's included. The constraints' derates (5% for on-chip variation, 10% on the macros) are in force. They enter the
 setup and hold checks and the minimum periods, so the cluster must not derate these again. At SS the first entry of
-the ``dma_valid`` setup check is 63.1 ps with them and 39.9 ps without, and its hold check 138.9 ps against 122.7 ps.
-The clock-to-output arcs came out the same with and without them. Each corner is written in a session that has
+the ``dma_valid`` setup check is 67.5 ps and that of its hold check 102.2 ps. Each corner is written in a session that has
 loaded only that corner's libraries. With both SS and FF loaded, the FF model took the SS minimum period of ``clk``
 (890.4 ps for 484.1 ps), though its clock-to-output arcs were right. Each model contains the following.
 
@@ -198,32 +203,32 @@ estimates.
      - ``clk`` minimum period
      - ``pclk`` minimum period
    * - SS
-     - 245.6 ps
-     - 851.9 ps
-     - 890.4 ps (estimate)
-     - 982.4 ps (estimate)
+     - 211.2 ps
+     - 566.2 ps
+     - 893.4 ps (estimate)
+     - 866.4 ps (estimate)
    * - TT
-     - 174.2 ps
-     - 582.7 ps
-     - 624.4 ps
-     - 679.6 ps
+     - 149.6 ps
+     - 406.4 ps
+     - 636.5 ps
+     - 605.3 ps
    * - FF
-     - 133.6 ps
-     - 434.2 ps
-     - 484.1 ps (estimate)
-     - 510.5 ps (estimate)
+     - 113.9 ps
+     - 317.6 ps
+     - 500.1 ps (estimate)
+     - 460.2 ps (estimate)
 
 The check reads the three models back with ``read_liberty``. Their pins must equal the database's ports, and each of
 the four figures above must grow from FF to TT to SS, which the mixed-corner model above fails.
 
 The netlist is the database written without its CORE SPACER and CORE WELLTAP cells, that is fill, decap and taps.
-It holds 35,493 instances, the 10 macros and 16 tie cells included, and must name the same cells as
+It holds 37,271 instances, the 10 macros and the tie cells included, and must name the same cells as
 ``HANDOFF_NETLIST``. It has no supply connections and serves simulation and timing.
 
 The kit's extraction rules hold a single model, so the three SPEF files carry the same values. They are named by
-corner so that a cluster reads each with ``read_spef -corner``. Each holds 38,211 nets with their coupling
-capacitances, which is every signal net that has wires or a port. The 24 nets that end on a single cell pin have no
-wires and are left out. The check counts the nets of each file against the database and fails on any net of two or
+corner so that a cluster reads each with ``read_spef -corner``. Each holds 39,994 nets with their coupling
+capacitances, which is every signal net that has wires or a port. Nets that end on a single cell pin have no wires
+and are left out. The check counts the nets of each file against the database and fails on any net of two or
 more pins without wires.
 
 The constraints of each mode are read with the clock tree marked as built and the SS parasitics loaded, so the port
@@ -239,11 +244,11 @@ own constraints. These slacks only compare the two files, since sign-off judges 
      - Worst setup slack at SS
      - Worst hold slack at SS
    * - func
-     - 18.61 ps
-     - 27.42 ps
+     - 15.66 ps
+     - 28.61 ps
    * - shift
-     - 4088.05 ps
-     - 27.42 ps
+     - 4341.30 ps
+     - 28.61 ps
 
 Not checked: the GDS against the database other than through the DEF, the parasitic values against another
 extractor, and the timing models against flat timing of a cluster, since no cluster exists yet.

@@ -266,13 +266,14 @@ and 210.60 um. The width then follows from the area at 48%.
      - 39,413
      - 1.172
 
-The starting utilization is 47.92%, slightly below 48% because the taps are estimated before they are placed. This
-outline is frozen with the RTL.
+The starting utilization was 47.92% at the freeze, slightly below 48% because the taps are estimated before they
+are placed. This outline is frozen with the RTL and given to the floorplan as ``FROZEN_DIE_AREA``, so a later netlist
+keeps it and only the utilization moves (47.94% with the current netlist).
 
-The activation band is about 80 um wide over the realign and expansion logic and the west part of the tile column.
-M7 has a pitch of 64 nm, so the band holds 1,250 vertical tracks, about 940 after the router's 25% reserve, against
-544 wires. The power stacks in the band stand on every other M5 strap and each blocks about three M7 tracks, except
-over the tile macros (see Power grid). M5 carries overflow. No other long signal uses M7 in the band, and the decompressor's west-to-east buses use M4 and M6.
+The activation band spans 85 to 165 um of the planned 190 um die, scaled to the die width, which gives 77.2 um over
+the realign and expansion logic and the west part of the tile column. M7 has a pitch of 64 nm, so the band holds
+1,206 vertical tracks, 905 after the router's 25% reserve. The M7 landings of the power stacks block about 110 of
+them, which leaves about 795 for 544 wires. M5 carries overflow. No other long signal uses M7 in the band, and the decompressor's west-to-east buses use M4 and M6.
 Signals stay on M1 to M7, and M8 and M9 carry power only.
 
 Rank 1 of the activation pipe is placed within 10 um of the north edge and rank 2 within 10 um of the south edge, so
@@ -283,9 +284,11 @@ Power grid
 
 M1 and M2 carry the cell rails, M5 (vertical) carries straps, and M8 (horizontal) and M9 (vertical) carry the top
 straps that form the block's supply pins. M6 and M8 run the same way, so M8 reaches M5 through stacked vias (V5 to
-V7, with small M6 and M7 landings) where it crosses an M5 strap. There are no M6 or M7 straps, because M6 carries the
-write data across the tile macros and M7 the activation bus. Each macro's M4 rails are joined by wide M5 straps over
-it, and these have stacks of their own up to M8.
+V7, with small M6 and M7 landings) where it crosses an M5 strap. Each macro's M4 rails are joined by wide M5 straps
+over it, and these have stacks of their own up to M8. There are no M7 straps, because M7 carries the activation bus.
+There are no M6 straps either. Once every macro strap has its own stack, the current reaches M5 vertically and M6
+straps would carry little of it. Removing them frees only about 15 M6 tracks over each tile macro for the write data,
+because the 10.8 um M8 pitch doubles the rows of M6 landings there.
 
 The static drop limit is 2% of the supply (12.6 mV at 0.63 V) on each rail. The limit is the block's own share. The
 chip's grid above the block pins has its own share, because the drops of the two levels add. The block is fed at its
@@ -295,8 +298,9 @@ Currents
 ~~~~~~~~
 
 Sign-off charges each macro its Liberty power plus the figure of the specification, and the logic its power in the
-workload run (run R6). The macros draw 85% of the current, and each draws it through
-its own M4 rails, so the grid is sized from the tile macro, which has the highest current per area.
+workload run (run R6). The macros draw 85% of the current, each through its own M4 rails, so the grid over the macros
+is sized first. The bitmap macro has the highest current per area, but the tile macro has the highest current and the
+longest M5 run past its last stack, and gives the larger drop.
 
 .. list-table::
    :header-rows: 1
@@ -384,9 +388,10 @@ Sign-off takes the kit's sheet and cut resistances, whatever the flow's own RC s
 Straps and drop
 ~~~~~~~~~~~~~~~
 
-Over a tile macro, 12.4 mA enters through about 26 stacks (six VDD straps under four or five M8 straps). The drop of
-each segment of the path, for a load spread evenly between feed points (one eighth of the segment's current times
-its resistance), is the following.
+Over a tile macro (33.25 um by 46.8 um, 62 M4 rails for each net), 12.4 mA enters through about 26 stacks (six VDD
+straps under four or five M8 straps), and each strap carries about 2.1 mA. For a load spread evenly along a segment,
+the drop is one eighth of the segment's current times its resistance between two feed points, and one half at a
+free end. The worst point of the macro lies at the end of a strap, past the last stack.
 
 .. list-table::
    :header-rows: 1
@@ -400,23 +405,50 @@ its resistance), is the following.
    * - Stack, M8 to M5
      - 0.48 mA through 1.2 ohm
      - 0.6
-   * - M5 macro strap, between stacks
-     - 0.48 mA over 10.8 um at 1.13 ohm/um, one eighth
-     - 0.7
-   * - M4 macro rail, to the nearest strap
-     - 0.2 mA a rail over at most 2.7 um at 5.1 ohm/um, one half
-     - 1.4
-   * - Total
+   * - M5 macro strap, end run past the last stack
+     - 2.1 mA x 9.2 / 46.8 = 0.41 mA over 9.2 um (``tile0_hi``) at 1.13 ohm/um, one half
+     - 2.1
+   * - M4 macro rail, between straps
+     - 0.2 mA a rail x 5.4 / 33.2 = 33 uA over 5.4 um at 5.1 ohm/um, one eighth
+     - 0.1
+   * - Total at the end of a strap
      -
-     - 3.0
+     - 3.1
 
-The M4 term is the largest and is fixed by the macro, so the M5 straps over the macros stand 5.4 um apart. With the
-previous grid the macros had no stacks and took their current sideways along 0.288 um M6 straps (7.1 ohm for each
-5.4 um), which gave 39 mV at the north-west bitmap macro.
+Between two stacks the M5 term is 0.48 mA over 10.8 um at 1.13 ohm/um, one eighth, or 0.7 mV, so the end run
+decides. The M4 term is small because each rail is fed every 5.4 um. Sign-off measured 3.3 to 3.9 mV at the tile
+macros and 3.5 to 3.6 mV at the bitmap macros, whose three straps carry 2.5 mA each (run R8). With the previous
+grid the macros had no stacks and took their current sideways along 0.288 um M6 straps (7.1 ohm for each 5.4 um),
+which gave 39 mV at the north-west bitmap macro.
 
 In the logic, a core stack feeds 5.4 um by 10.8 um (10.8 by 10.8 in the activation band), about 90 uA at the average
 current, so its stack and strap drops stay under 0.5 mV. Denser logic, such as the activation ranks along the north
-and south edges of the band, draws several times the average, and the worst point of the whole grid lies there.
+and south edges of the band, draws several times the average.
+
+The worst point of the whole grid lies in the strip between the top halo of the tile column and the north core edge,
+about 9.5 um high and inside the band, where rank 1 of the activation pipe stands. The M8 rows on either side of the
+strip lie over the tile macro and on the core edge, and the band keeps stacks on every other core strap only, so
+the nearest core stack stands about 18 um west of the worst point and the current covers the rest of the way on the
+M1 and M2 rails. Sign-off's current file of run R8, joined to the grid's resistors, gives the drop along that path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Drop (mV)
+   * - M9 to the stack's M5 (M8, V5 to V8)
+     - 0.8
+   * - V1 to V4, at the stack and at an unstacked strap
+     - 0.6
+   * - M5, along an unstacked strap
+     - 0.8
+   * - M1 and M2 rails and the V1 cuts between them, about 18 um
+     - 3.7
+   * - Total (``input443`` at 139.5, 204.9 um)
+     - 5.9
+
+The strip keeps its thinned stacks, since the bus needs those M7 tracks, and the point stays at less than half of
+the limit.
 
 M8 and M9 carry power only, so their pitch is chosen for the drop alone. Halving it to 10.8 um halves the M5 runs
 between stacks. Outside the macros the stacks are split into two copies of six rows (twelve cuts), because M6 must
@@ -425,8 +457,8 @@ of cuts give about 24 cuts a level in one six-row copy, so only one M6 landing c
 keeps its M6 tracks over the tile macros.
 
 In the activation band the core stacks stand on every other M5 strap, so that the bus keeps its M7 tracks. Over the
-tile macros in the band every strap has a stack, and each wide M7 landing there blocks about ten tracks, which is 20
-of the 84 tracks of each 5.4 um over the west part of the tile column.
+tile macros in the band every strap has a stack with a wide M7 landing. Together the landings block about 110 of
+the band's M7 tracks (see Floorplan).
 
 Clock tree
 ----------

@@ -1,8 +1,10 @@
-HANDOFF_DB ?= $(RESULTS)/6_final.odb
-HANDOFF_DEF ?= $(BUILD)/final.def
-HANDOFF_GDS ?= $(BUILD)/final.gds
-HANDOFF_NETLIST ?= $(RESULTS)/6_final.v
-HANDOFF_RCX_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+# the views are those of the kit-update ECO, and the frozen layout is handed off by setting these to
+# build/wdu/results/asap7/wdu/base/6_final.*, build/wdu/final.* and the platform's rcx_patterns.rules
+HANDOFF_DB ?= $(ECO_RESULTS)/6_final.odb
+HANDOFF_DEF ?= $(ECO_DIR)/final.def
+HANDOFF_GDS ?= $(ECO_DIR)/final.gds
+HANDOFF_NETLIST ?= $(ECO_RESULTS)/6_final.v
+HANDOFF_RCX_RULES ?= $(ECO_KIT)/rcx_patterns.rules
 HANDOFF_DIR ?= build/handoff
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_CORNERS = ss tt ff
@@ -124,3 +126,9 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DB) $(HANDOFF_DIR)/$(DESIGN)_%.spef $(
 	  $(HANDOFF_SHELL) flow/handoff_model.tcl > $(HANDOFF_LOGS)/lib_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_LOGS)/lib_$*.log; false)
 	mv $@.tmp $@
+
+# files that the ECO's steps write beside their targets
+$(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.odb
+	@test -f $@
+$(ECO_KIT)/rcx_patterns.rules: $(ECO_KIT)/banned.txt
+	@test -f $@

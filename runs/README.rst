@@ -90,3 +90,12 @@ Overflow is global-route overflow in tracks. A record of each run that decided s
      - 0
      - 183.4 x 214.9
      - ``r8_clean_build``
+   * - R9
+     - detailed route, GDS, sign-off stopped after electrical
+     - not recorded
+     -
+     -
+     -
+     -
+     - 183.4 x 214.9
+     - ``r9_frozen_outline``
