@@ -113,9 +113,9 @@ Hand-off views
 
 ``make handoff`` writes the views of the block into ``build/handoff/`` from a routed database and the DEF, GDS and
 netlist that the flow wrote from it. The inputs are named by ``HANDOFF_DB``, ``HANDOFF_DEF``, ``HANDOFF_GDS`` and
-``HANDOFF_NETLIST``, which default to the frozen layout (``6_final.odb``, ``final.def``, ``final.gds`` and
-``6_final.v``). The released views are those of the kit-update ECO, made with ``make handoff-eco``, which sets them to
-the ECO's database and ``HANDOFF_RCX_RULES`` to the updated kit's extraction rules. Every view is a make target of its own, so a second run rebuilds
+``HANDOFF_NETLIST``, and the extraction rules by ``HANDOFF_RCX_RULES``. They default to the kit-update ECO's database
+and files and to the updated kit's rules, whose views are the released ones, and make builds the ECO first if it is
+missing. The frozen layout is handed off by setting them to its own files. Every view is a make target of its own, so a second run rebuilds
 only what its inputs changed. The checks below run on every build and leave their figures in
 ``build/handoff/check.txt``, which is written only when all of them pass. The figures below are those of the ECO
 layout of run R10.
