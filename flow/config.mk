@@ -54,4 +54,6 @@ export PRE_CTS_TCL = flow/pre_cts.tcl
 export POST_CTS_TCL = flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC = constraints/wdu_func.sdc
-export HOLD_SLACK_MARGIN = 10
+# hold margin: the routed clock reaches the registers behind the ingress gate about 10 ps later than the global
+# route estimates, which left input hold at +0.5 ps in the flow and -1.7 ps at sign-off with a margin of 10
+export HOLD_SLACK_MARGIN = 20
