@@ -516,6 +516,12 @@ own offset from the mean (at most 45 ps) and its clock to output (about 95 ps de
      - 909 - 365 - 30 - 45 - 95 = 374 ps, about 370
      - 514 ps, less setup and offset
 
+Hold is the converse for inputs. An input's early arrival counts from the register nearest the mean, and a port
+register behind a clock gate can be clocked up to 45 ps later, so the input wire must be that much slower, plus
+10 ps of uncertainty and the hold time. The repairs ahead of detailed routing keep 20 ps of hold in hand, because the
+routed clock reached the registers behind the ingress gate about 10 ps later than global route had estimated (run
+R10), and the rest covers the difference between the flow's extraction and sign-off's (about 2 ps).
+
 Threshold voltages
 ------------------
 

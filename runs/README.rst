@@ -99,3 +99,12 @@ Overflow is global-route overflow in tracks. A record of each run that decided s
      -
      - 183.4 x 214.9
      - ``r9_frozen_outline``
+   * - R10
+     - detailed route, GDS, sign-off stopped after crossings
+     - not recorded
+     -
+     - -1.7
+     - 81 tracks
+     -
+     - 183.4 x 214.9
+     - ``r10_input_hold``
