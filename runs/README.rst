@@ -108,3 +108,12 @@ Overflow is global-route overflow in tracks. A record of each run that decided s
      -
      - 183.4 x 214.9
      - ``r10_input_hold``
+   * - R11
+     - detailed route, GDS, whole sign-off with record, ECO and its sign-off
+     - +32.9
+     - 0
+     - +9.3
+     - 76 tracks
+     - 0
+     - 183.4 x 214.9
+     - ``r11_closure``, ``r11_eco``
