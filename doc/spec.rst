@@ -534,7 +534,7 @@ Kit update
 After sign-off the kit bans a set of SLVT cells and raises wire capacitance by 10% on M1 to M7, with resistance
 unchanged. The change is made as an ECO on the frozen routed database (``6_final.odb`` of the frozen flow), whose RTL,
 constraints and flow scripts stay as they are. The ECO has its own sign-off configuration, ``signoff/wdu_eco.toml``,
-with the block's locked limits.
+with the block's locked limits. The kit update changes no RTL and no test, so ``eco/`` holds no patch.
 
 Updated views
 ~~~~~~~~~~~~~
@@ -607,8 +607,8 @@ incremental route and routes those nets in detail. A swap to a twin of the same 
 
 The clock tree is kept as built, so clock nets and their drivers are not touched by repair. Repair aims at 10 ps of
 setup slack and 5 ps of hold slack, and runs only where the worst slack is below that. These margins cover the
-difference between the ECO's own timing and sign-off's, which read 7 ps less setup slack and 0.6 ps more hold slack on
-the frozen layout. ``make eco-before`` and ``make eco-after`` time the frozen and the ECO layout with the updated views,
+difference between the ECO's own timing and sign-off's. On the ECO layout of run R11 the ECO's timing read 6.6 ps
+less setup slack than sign-off (21.9 against 28.5 ps) and 1.3 ps more hold slack (11.9 against 10.6 ps). ``make eco-before`` and ``make eco-after`` time the frozen and the ECO layout with the updated views,
 in both modes at SS, TT and FF, and count slew, capacitance and fanout violations and banned instances.
 
 Limits
