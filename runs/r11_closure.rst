@@ -66,3 +66,13 @@ passes with no ``[[retimed]]`` listing), the sized macro branches (R8), the froz
 The drop's worst point lies in the strip north of the tile column, as derived in ``doc/spec.rst`` (Power grid). The
 repairs inserted 7,471 hold buffers after the tree and 840 after global route (3,563 and 1,335 in R10 with a 10 ps
 margin), which accounts for most of the 4,740 cells added since R6.
+
+``signoff run --release`` was then run on the same layouts, one configuration at a time, with the figures that R11
+had written to ``runs/signoff.csv``:
+
+::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS wdu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS wdu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
