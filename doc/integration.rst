@@ -114,8 +114,8 @@ Hand-off views
 ``make handoff`` writes the views of the block into ``build/handoff/`` from a routed database and the DEF, GDS and
 netlist that the flow wrote from it. The inputs are named by ``HANDOFF_DB``, ``HANDOFF_DEF``, ``HANDOFF_GDS`` and
 ``HANDOFF_NETLIST``, and the extraction rules by ``HANDOFF_RCX_RULES``. They default to the kit-update ECO's database
-and files and to the updated kit's rules, whose views are the released ones, and make builds the ECO first if it is
-missing. The frozen layout is handed off by setting them to its own files. Every view is a make target of its own, so a second run rebuilds
+and files and to the updated kit's rules, whose views are the released ones. ``make handoff`` runs ``make final``
+first and builds the ECO where it is missing, so a clean checkout gets every view from the one command. The frozen layout is handed off by setting them to its own files. Every view is a make target of its own, so a second run rebuilds
 only what its inputs changed. The checks below run on every build and leave their figures in
 ``build/handoff/check.txt``, which is written only when all of them pass. The figures below are those of the ECO
 layout of run R11. The whole set took 68 s from that layout, one four-thread session at a time.

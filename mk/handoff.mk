@@ -17,7 +17,10 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
 
 .PHONY: handoff
-handoff: $(HANDOFF_DIR)/check.txt
+# the ECO does not build the frozen layout, so a clean checkout gets it from make final first
+handoff:
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory $(HANDOFF_DIR)/check.txt
 	@ls -l $(HANDOFF_VIEWS)
 
 # the read-back of every view against the database, kept only when it passes
