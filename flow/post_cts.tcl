@@ -220,7 +220,8 @@ foreach inst [$block getInsts] {
 }
 
 # the repair can rebuild a port buffer into the gate behind it (dma_valid in one build), and every port must
-# keep its buffer
+# keep its buffer. dont_touch on the port buffers did not stop that in a trial, so a port left without one is
+# buffered again after the repair.
 proc port_cells {} {
   set cells {}
   foreach port [[ord::get_db_block] getBTerms] {
