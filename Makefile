@@ -113,9 +113,12 @@ cts: $(CTS_DB)
 $(CTS_DB): $(PLACED_DB) flow/pre_cts.tcl flow/post_cts.tcl
 	$(FLOW) do-cts
 
+# global route repairs hold misses only, without padding ends that meet it, since the routed stage repairs hold
+# again on extracted wires
+GLOBAL_ROUTE_HOLD_MARGIN = -0.1
 grt: $(GLOBAL_ROUTE_DB)
 $(GLOBAL_ROUTE_DB): $(CTS_DB)
-	$(FLOW) do-5_1_grt
+	$(FLOW) do-5_1_grt HOLD_SLACK_MARGIN=$(GLOBAL_ROUTE_HOLD_MARGIN)
 
 route: $(DETAIL_ROUTE_DB)
 $(DETAIL_ROUTE_DB): $(GLOBAL_ROUTE_DB)

@@ -1,5 +1,5 @@
 source eco/views.tcl
-source eco/edit.tcl
+source flow/edit.tcl
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 source $::env(ECO_KIT)/setRC.tcl
@@ -49,5 +49,7 @@ unset_dont_touch $clock_nets
 unset_dont_touch $clock_drivers
 
 legalize $before
-route_changes [touched_nets $before]
+set nets [touched_nets $before]
+puts "eco: [llength $nets] nets routed again"
+route_changes $nets [file rootname $::env(ECO_OUT)]_drc.rpt
 write_db $::env(ECO_OUT)

@@ -1,5 +1,5 @@
 source eco/views.tcl
-source eco/edit.tcl
+source flow/edit.tcl
 read_db $::env(ECO_START)
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -70,5 +70,7 @@ dict for {pair count} $replaced {
 puts "eco: [tcl::mathop::+ 0 {*}[dict values $replaced]] banned instances replaced, [expr {[llength $resized] / 2}] of another size"
 
 legalize $before
-route_changes [touched_nets $before]
+set nets [touched_nets $before]
+puts "eco: [llength $nets] nets routed again"
+route_changes $nets [file rootname $::env(ECO_OUT)]_drc.rpt
 write_db $::env(ECO_OUT)

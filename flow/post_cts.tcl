@@ -219,9 +219,12 @@ foreach inst [$block getInsts] {
   puts [format "cts: %s clocked %.1f ps ahead of the registers" [$inst getName] [expr {$register_mean - $arrival}]]
 }
 
-# the repair can rebuild a port buffer into the gate behind it (dma_valid in one build), and every port must
-# keep its buffer. dont_touch on the port buffers did not stop that in a trial, so a port left without one is
-# buffered again after the repair.
+source flow/scan_restitch.tcl
+estimate_parasitics -placement
+
+# every port keeps a buffer of its own. The placement's repair leaves some inputs (dma_data) on the registers
+# behind them, and setup repair can replace an output's buffer by an inverter (scan_out in one build), so ports
+# are buffered again before each repair, and port buffers and port nets are then kept from the repair.
 proc port_cells {} {
   set cells {}
   foreach port [[ord::get_db_block] getBTerms] {
@@ -233,32 +236,59 @@ proc port_cells {} {
   }
   return $cells
 }
-set port_buffers 0
-foreach {inst port} [port_cells] {
-  if {[string match BUF* [[$inst getMaster] getName]]} {
-    set_dont_touch [get_cells [$inst getName]]
-    incr port_buffers
-  }
-}
-puts "cts: $port_buffers port buffers kept from the repair"
 
-repair_timing_helper
-
-# a port that the repair joined to logic gets a buffer again, ahead of the loads that are not buffers
-set port_loads [dict create]
-foreach {inst port} [port_cells] {
-  if {[regexp {^(BUF|TIE)} [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq [[[ord::get_db_block] findBTerm $port] getNet]} {
-      dict lappend port_loads $port [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+proc buffer_ports_again {} {
+  set block [ord::get_db_block]
+  set buffered 0
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set name [regsub -all {\W} [$port getName] _]
+    set loads {}
+    set driven 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|TIE)} [[$inst getMaster] getName]]} continue
+      if {[$iterm isOutputSignal]} {
+        set driven 1
+      } else {
+        lappend loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {$driven || [llength $loads]} {
+      unset_dont_touch [get_nets [$net getName]]
+      incr buffered
+    }
+    if {[llength $loads]} {
+      insert_buffer -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${name}_port_buffer \
+        -net_name ${name}_port
+    }
+    if {$driven} {
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${name}_port_buffer \
+        -net_name ${name}_port
     }
   }
+
+  set kept 0
+  foreach {inst port} [port_cells] {
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+      set_dont_touch [get_nets [[[$block findBTerm $port] getNet] getName]]
+      incr kept
+    }
+  }
+  puts "cts: $buffered ports buffered again, $kept port buffers kept from the repair"
 }
-dict for {port loads} $port_loads {
-  set name [regsub -all {\W} $port _]
-  insert_buffer -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${name}_port_buffer -net_name ${name}_port
-  puts "cts: $port buffered again ahead of [llength $loads] loads"
-}
+
+# setup first, then hold, which may also use the kit's delay cells, each worth a chain of buffers. They stay
+# barred elsewhere.
+buffer_ports_again
+repair_timing_helper -setup
+buffer_ports_again
+set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
 estimate_parasitics -placement
 detailed_placement
 check_placement -verbose
@@ -266,7 +296,7 @@ check_placement -verbose
 set unbuffered {}
 foreach {inst port} [port_cells] {
   if {![regexp {^(BUF|TIE)} [[$inst getMaster] getName]]} {
-    lappend unbuffered "$port ([$inst getName])"
+    lappend unbuffered "$port ([$inst getName], [[$inst getMaster] getName])"
   }
 }
 if {[llength $unbuffered]} {

@@ -54,7 +54,7 @@ ECO_SETUP_MARGIN = 10
 ECO_SETUP_ROUNDS = 4
 ECO_HOLD_MARGIN = 5
 ECO_STEP = $(ECO_ENV) $(LAYOUT_SHELL)
-ECO_SHARED = eco/views.tcl eco/edit.tcl eco/banned.tcl $(ECO_KIT)/banned.txt
+ECO_SHARED = eco/views.tcl flow/edit.tcl eco/banned.tcl $(ECO_KIT)/banned.txt
 
 $(ECO_RESULTS)/1_swap.odb: $(ECO_START) eco/swap.tcl $(ECO_SHARED)
 	mkdir -p $(ECO_RESULTS)

@@ -81,7 +81,7 @@ proc legalize {before} {
 }
 
 # routing of touched nets
-proc route_changes {nets} {
+proc route_changes {nets drc_report} {
   foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -89,6 +89,5 @@ proc route_changes {nets} {
     }
   }
   global_route -end_incremental
-  puts "eco: [llength $nets] nets routed again"
-  detailed_route -output_drc [file rootname $::env(ECO_OUT)]_drc.rpt -verbose 1
+  detailed_route -output_drc $drc_report -verbose 1
 }
