@@ -10,6 +10,10 @@ MODEL_FILES = $(sort $(wildcard models/macros/*.sv models/cells/*.sv))
 # outline, pins and macros by the floorplan check, then cells, wires and latencies
 TARGETS_DEF = $(PLACED_DEF)
 TARGETS_DB = $(PLACED_DB)
+# hold cells and global-route overflow, against release 1.0's layout: half its 8,311 hold buffers, and its 76 tracks
+HOLD_CELLS_MAX = 4150
+OVERFLOW_MAX = 76
+GLOBAL_ROUTE_LOG = $(BUILD)/logs/asap7/$(DESIGN)/base/5_1_grt.log
 BENCH_LOGS = $(wildcard build/bench/*.log build/signoff/$(DESIGN).bench/bench/run.*.log build/signoff/$(DESIGN)/bench/run.*.log)
 targets:
 	@status=0; \
@@ -18,6 +22,7 @@ targets:
 	  --lef $(wildcard $(KIT)/lef/asap7sc7p5t_28_*_1x_*.lef) $(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef) \
 	  --sequential-lib $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_*VT_SS_nldm_*.lib) \
 	  --slvt-max-pct 25 --top-signal-layer M7 --activation-latency 2 --read-latency-max 4 \
+	  --hold-cells-max $(HOLD_CELLS_MAX) --global-route-log $(GLOBAL_ROUTE_LOG) --overflow-max $(OVERFLOW_MAX) \
 	  --bench-log $(BENCH_LOGS) || status=1; \
 	exit $$status
 

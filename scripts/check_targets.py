@@ -37,6 +37,9 @@ def main():
     parser.add_argument("--top-signal-layer", required=True)
     parser.add_argument("--activation-latency", type=int, required=True)
     parser.add_argument("--read-latency-max", type=int, required=True)
+    parser.add_argument("--hold-cells-max", type=int, required=True)
+    parser.add_argument("--global-route-log", required=True)
+    parser.add_argument("--overflow-max", type=int, required=True)
     arguments = parser.parse_args()
 
     # layers in order, and the layers of every via of the kit
@@ -93,6 +96,23 @@ def main():
     if off_lvt:
         examples = sorted({master for _, master in logic if master in sequential and flavour(master) != "L"})
         fail(f"{off_lvt} sequential cells are not LVT ({', '.join(examples[:4])})")
+
+    # cells that hold repair added, which it names hold followed by a number
+    hold_cells = sum(1 for name, _ in logic if re.fullmatch(r"hold\d+", name))
+    print(f"hold cells {hold_cells}, limit {arguments.hold_cells_max}")
+    if hold_cells > arguments.hold_cells_max:
+        fail(f"{hold_cells} hold cells, over {arguments.hold_cells_max}")
+
+    # global-route overflow, from the router's congestion table
+    tables = re.findall(r"Final congestion report:.*?^Total\s+(.*?)$", open(arguments.global_route_log).read(),
+                        re.M | re.S)
+    if not tables:
+        fail(f"no congestion table in {arguments.global_route_log}")
+    else:
+        overflow = int(tables[-1].split("/")[-1])
+        print(f"global-route overflow {overflow} tracks, limit {arguments.overflow_max}")
+        if overflow > arguments.overflow_max:
+            fail(f"global-route overflow {overflow} tracks, over {arguments.overflow_max}")
 
     # signal wires, from the routing of the regular nets
     for body in sections(layout, "VIAS"):

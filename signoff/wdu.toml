@@ -6,6 +6,29 @@ synth = "build/wdu/synth/wdu.v"
 def = "build/wdu/final.def"
 gds = "build/wdu/final.gds"
 
+
+# release 1.1 against release 1.0's layout: fewer placed cells and less cell area (40,223 cells, 5,813.7 um2),
+# no more power at the workload (80.98 mW), setup at least 25 ps at SS and hold met at FF
+[[goal]]
+figure = "placed_cells"
+max = 40222
+
+[[goal]]
+figure = "cell_area_um2"
+max = 5813.7
+
+[[goal]]
+figure = "power_mw"
+max = 80.98
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wdu_func.sdc"]
