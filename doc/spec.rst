@@ -479,8 +479,18 @@ Scan
 
 The block has full scan in sixteen chains. Chains 0 to 14 hold the ``clk`` flops (about 450 each) and chain 15 the
 ``pclk`` flops, so no chain crosses a clock domain and no lockup latch is needed. Flops are swapped to ``SDFH``
-after the floorplan and stitched by location after the first global placement. ``SDFH`` has only an inverted output,
-so the chains invert. The reset synchronizers and the first stage of every synchronizer are left out of the chains.
+after the floorplan and stitched by location after the first global placement, so that placement sees the chains.
+``SDFH`` has only an inverted output, so the chains invert. The reset synchronizers and the first stage of every
+synchronizer are left out of the chains.
+
+Once the clock tree is built, the chains are stitched again. The flops are grouped by the net at their clock pin
+(a leaf buffer's output or a clock gate's), the groups are taken in vertical strips of equal flop count, snaking
+through each strip, and each group in nearest-neighbour order. The sequence is cut into the fifteen ``clk`` chains,
+and the ``pclk`` groups form chain 15. A shift path then starts and ends on one clock net, except where it passes
+from one group to the next (about 190 places). This matters for hold. An ``SDFHx1`` gives its output about 30 ps
+after the clock at FF, and the scan input needs 7.5 ps of hold plus 10 ps of uncertainty, so a path within one net
+has about 13 ps in hand. With the chains stitched by place alone, neighbours sat on different branches whose
+arrivals differed by up to 24 ps, and most shift paths needed a hold buffer (5,130 of 8,311 in release 1.0).
 
 Timing budgets
 --------------
@@ -518,9 +528,36 @@ own offset from the mean (at most 45 ps) and its clock to output (about 95 ps de
 
 Hold is the converse for inputs. An input's early arrival counts from the register nearest the mean, and a port
 register behind a clock gate can be clocked up to 45 ps later, so the input wire must be that much slower, plus
-10 ps of uncertainty and the hold time. The repairs ahead of detailed routing keep 20 ps of hold in hand, because the
-routed clock reached the registers behind the ingress gate about 10 ps later than global route had estimated (run
-R10), and the rest covers the difference between the flow's extraction and sign-off's (about 2 ps).
+10 ps of uncertainty and the hold time. The activation rank 1 and the ingress beat register are such registers. Each
+needs 20 to 40 ps of delay behind its port buffer at FF, which is one delay cell (``HB4xp67``, about 30 to 40 ps
+at FF) where release 1.0 used chains of three to five ``BUFx2`` cells.
+
+Hold is repaired in three steps, each with its own margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Parasitics
+     - Margin
+     - Reason
+   * - After the clock tree
+     - estimated from placement
+     - 5 ps
+     - Most misses are repaired here, with the kit's delay cells, after setup repair.
+   * - After global route
+     - estimated from global routes
+     - -0.1 ps
+     - Only real misses are repaired, since ends that meet hold narrowly are left to the next step.
+   * - After detailed routing
+     - extracted
+     - 5 ps
+     - The routed clock reaches some registers about 10 ps later than global route estimated (the ingress beat
+       register behind its gate), and sign-off's extraction gave 1 to 2 ps less hold than the flow's.
+
+Setup repair aims 30 ps past the uncertainty, because gated and free branches of the tree land up to 38 ps apart
+once routed (``u_ingress.stage_row_q`` to ``u_ingress.popcount_q`` with no setup margin), and its result is about
+3 ps below sign-off's.
 
 Threshold voltages
 ------------------

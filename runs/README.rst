@@ -117,3 +117,48 @@ Overflow is global-route overflow in tracks. A record of each run that decided s
      - 0
      - 183.4 x 214.9
      - ``r11_closure``, ``r11_eco``
+   * - R12
+     - clock tree, stopped by the port check
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 183.4 x 214.9
+     - ``r12_hold_causes``
+   * - R13
+     - GDS, flow timing only
+     - +12.9
+     - 0
+     - -6.2
+     - not kept
+     - not kept
+     - 183.4 x 214.9
+     - ``r12_hold_causes``
+   * - R14
+     - GDS, flow timing only
+     - +13.0
+     - 0
+     - +9.6
+     - not kept
+     - 0
+     - 183.4 x 214.9
+     - ``r12_hold_causes``
+   * - R15
+     - GDS, sign-off timing checks
+     - +40.3
+     - 0
+     - +2.0
+     - 66 tracks
+     - 0
+     - 183.4 x 214.9
+     - ``r12_hold_causes``
+   * - R16
+     - GDS, flow timing only
+     - +38.9
+     - 0
+     - +9.1
+     - 66 tracks
+     - 0
+     - 183.4 x 214.9
+     - ``r12_hold_causes``
