@@ -162,3 +162,12 @@ Overflow is global-route overflow in tracks. A record of each run that decided s
      - 0
      - 183.4 x 214.9
      - ``r12_hold_causes``
+   * - R17
+     - detailed route, GDS, whole sign-off with record, ECO and its sign-off
+     - +44.9
+     - 0
+     - +8.9
+     - 66 tracks
+     - 0
+     - 183.4 x 214.9
+     - ``r17_release_1_1``
