@@ -138,4 +138,16 @@ apart from the merge.
      - 0% (0 moved, 0 added, 0 removed)
 
 ``make handoff`` then wrote the views of the ECO layout in 55 s with every check passing (``doc/integration.rst``
-has its figures).
+has its figures). From a clean checkout of commit ``332ed55`` and an empty build folder, ``make handoff`` built the
+layout, the ECO and the views in 5 min 51 s and wrote the same ``check.txt``. ``.ci/run`` passed on a clean clone of
+that commit with an empty home folder (7 passed, 0 failed, in 8 min 16 s).
+
+``signoff run --release`` was then run on the same layouts, one configuration at a time, with the figures that R17
+had written to ``runs/signoff.csv`` and ``tb/pending`` empty:
+
+::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS wdu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS wdu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
