@@ -553,11 +553,11 @@ Hold is repaired in three steps, each with its own margin:
      - extracted
      - 5 ps
      - The routed clock reaches some registers about 10 ps later than global route estimated (the ingress beat
-       register behind its gate), and sign-off's extraction gave 1 to 2 ps less hold than the flow's.
+       register behind its gate), and sign-off gave up to 2.2 ps less hold than the flow's extraction (0.2 to 2.2 ps in R10, R15 and R17).
 
 Setup repair aims 30 ps past the uncertainty, because gated and free branches of the tree land up to 38 ps apart
-once routed (``u_ingress.stage_row_q`` to ``u_ingress.popcount_q`` with no setup margin), and its result is about
-3 ps below sign-off's.
+once routed (``u_ingress.stage_row_q`` to ``u_ingress.popcount_q`` with no setup margin), and its result was
+3 to 6 ps below sign-off's (R15 and R17).
 
 Threshold voltages
 ------------------
