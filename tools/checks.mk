@@ -21,7 +21,7 @@ xcheck:
 	exit $$status
 
 # chains traced in the netlist, then flushed in shift mode with cells modelled from Liberty
-SCAN_DIR = build/checks/scan
+SCAN_DIR = build/checks$(GRADE_SUFFIX)/scan
 SCAN_NETLIST = $(PLACED_NETLIST)
 scan-flush:
 	@mkdir -p $(SCAN_DIR)
