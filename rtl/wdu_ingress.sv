@@ -110,9 +110,11 @@ module wdu_ingress (
   end
 
   // beat register
+  // it takes the port's data in every cycle with ready_q set, and only a beat that was accepted is read, so the
+  // gate's enable comes from a register and not from dma_valid, which arrives late in the cycle
   wdu_clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (ready_q),
     .reset       (reset),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
