@@ -2,7 +2,21 @@ DESIGN = wdu
 VQ_DEPTH ?= 8
 PYTHON ?= python3
 
-BUILD = build/$(DESIGN)
+# speed grades: the main one at 909 ps, and GRADE=1g25 at 800 ps in build folders and sign-off configurations
+# of its own. The constraints take the period from CLK_PERIOD_PS.
+GRADES = 1g25
+CLK_PERIOD_PS_1g25 = 800
+GRADE ?=
+ifneq ($(GRADE),)
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is not one of $(GRADES))
+endif
+export CLK_PERIOD_PS = $(CLK_PERIOD_PS_$(GRADE))
+GRADE_SUFFIX = _$(GRADE)
+endif
+CONFIG = $(DESIGN)$(GRADE_SUFFIX)
+
+BUILD = build/$(CONFIG)
 SYNTH_DIR = $(BUILD)/synth
 NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 RTL_FILES = $(sort $(wildcard rtl/*.sv))
@@ -17,8 +31,13 @@ PLACED_NETLIST = $(BUILD)/placed.v
 # the platform overwrites DONT_USE_CELLS, so it is given on the command line. Flops stay LVT, so repair
 # may not swap them to their RVT twins.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG* SDFL* DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R
+# the faster grade also reads the SLVT views, which only a last setup pass after the clock tree may swap to, and
+# keeps the DMA port buffers at their pins
+FLOW_DONT_USE_1g25 = *_ASAP7_75t_SL
+FLOW_ARGS_1g25 = ASAP7_USE_VT='LVT RVT SLVT' SETUP_SWAP_VT=SL PORT_BUFFERS_AT_PINS='dma_*'
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD) \
-  DONT_USE_CELLS='$(DONT_USE)' -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+  DONT_USE_CELLS='$(DONT_USE) $(FLOW_DONT_USE_$(GRADE))' $(FLOW_ARGS_$(GRADE)) \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 include $(sort $(wildcard tools/*.mk))
 include $(sort $(wildcard mk/*.mk))
@@ -70,10 +89,11 @@ timing:
 	sed -n '/^wns/,/^tns/p;/^ten worst/,$$p' $(BUILD)/timing_place.txt
 
 early: $(PLACED_DEF)
-	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) -j 8
+	signoff run signoff/$(CONFIG).toml --early $(PLACED_DEF) --out build/signoff/$(CONFIG).early -j 8
 
-# the test command, which stops at the first step that fails
-CI_STEPS = signoff-bench synth floorplan place check-floorplan equivalence early
+# the test command, which stops at the first step that fails. The faster grade is placed and given the early
+# sign-off too.
+CI_STEPS = signoff-bench synth floorplan place check-floorplan equivalence early $(addprefix placed-,$(GRADES))
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -83,14 +103,32 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# the whole sign-off from a clean checkout: the layout to GDS, the command, then the project's own checks on the
-# routed design, and the same for the kit-update ECO on that layout. The project's checks run even when the command
-# fails, and every failure is reported. SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+.PHONY: $(addprefix placed-,$(GRADES))
+$(addprefix placed-,$(GRADES)): placed-%:
+	$(MAKE) --no-print-directory place check-floorplan early GRADE=$*
+
+# the whole sign-off from a clean checkout, for each grade: the layout to GDS, the command, then the project's own
+# checks on the routed design, and the same for the kit-update ECO on that layout. The layouts of two grades are
+# built side by side, and then each sign-off runs alone. The project's checks run even when the command fails, and
+# every failure is reported. SIGNOFF_ARGS=--record renews runs/signoff.csv from the run. GRADE=NAME signs off one
+# grade, and GRADE= the main one.
+SIGNOFF_GRADES = $(if $(filter command line,$(origin GRADE)),$(or $(GRADE),main),main $(GRADES))
 FINAL_NETLIST = $(RESULTS)/6_final.v
-.PHONY: signoff
-signoff: final
+.PHONY: signoff signoff-grade $(addprefix layouts-,main $(GRADES))
+signoff:
+	-$(MAKE) --no-print-directory -j 2 $(addprefix layouts-,$(SIGNOFF_GRADES))
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j 10 $(SIGNOFF_ARGS) || status=1; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  $(MAKE) --no-print-directory signoff-grade GRADE=$${grade#main} || status=1; \
+	done; \
+	exit $$status
+
+$(addprefix layouts-,main $(GRADES)): layouts-%:
+	$(MAKE) --no-print-directory final eco-layout GRADE=$(*:main=)
+
+signoff-grade: final
+	@status=0; \
+	signoff run signoff/$(CONFIG).toml -j 10 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory targets TARGETS_DEF=$(FINAL_DEF) TARGETS_DB=$(ROUTED_DB) || status=1; \

@@ -1,4 +1,8 @@
+# clk period in ps: 909, or the faster grade's period from CLK_PERIOD_PS
 set clk_period 909
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set clk_period $::env(CLK_PERIOD_PS)
+}
 set pclk_period 10000
 
 create_clock -name clk -period $clk_period [get_ports clk]

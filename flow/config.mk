@@ -4,7 +4,7 @@ export PLATFORM = asap7
 export NUM_CORES = 8
 
 # synthesis
-export SYNTH_NETLIST_FILES = build/wdu/synth/wdu.v
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/wdu.v
 export SDC_FILE = constraints/wdu_func.sdc
 export ASAP7_USE_VT = LVT RVT
 export CORNER = WC

@@ -280,10 +280,56 @@ proc buffer_ports_again {} {
   puts "cts: $buffered ports buffered again, $kept port buffers kept from the repair"
 }
 
+# buffers of the listed input ports stand at their pins, so that the port net stays short and the wire to the
+# registers is on a net that repair may buffer
+proc buffers_to_pins {patterns} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT"} continue
+    set listed 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$port getName]]} {
+        set listed 1
+      }
+    }
+    if {!$listed} continue
+    lassign [$port getFirstPinLocation] found pin_x pin_y
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - 1)}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - 1)}]
+    foreach iterm [[$port getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "cts: $moved input buffers moved to their pins"
+}
+
 # setup first, then hold, which may also use the kit's delay cells, each worth a chain of buffers. They stay
 # barred elsewhere.
 buffer_ports_again
+if {[env_var_exists_and_non_empty PORT_BUFFERS_AT_PINS]} {
+  buffers_to_pins $::env(PORT_BUFFERS_AT_PINS)
+  detailed_placement
+  estimate_parasitics -placement
+}
 repair_timing_helper -setup
+
+# a faster grade may swap cells on the paths that still miss to another threshold voltage, combinational
+# cells only, so that flops and the tree keep theirs
+if {[env_var_exists_and_non_empty SETUP_SWAP_VT]} {
+  set swap_cells {}
+  foreach cell [get_lib_cells *_ASAP7_75t_$::env(SETUP_SWAP_VT)] {
+    if {[regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)|xp|x1p} [get_name $cell]]} continue
+    lappend swap_cells $cell
+  }
+  unset_dont_use $swap_cells
+  repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  set_dont_use $swap_cells
+}
 buffer_ports_again
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells

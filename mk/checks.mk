@@ -1,4 +1,4 @@
-CHECK_DIR = build/checks
+CHECK_DIR = build/checks$(GRADE_SUFFIX)
 KIT = $(FLOW_HOME)/platforms/asap7
 MACROS = fakeram_256x64 fakeram_256x128 fakeram7_64x256
 CELL_LIBS = $(sort $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*))
@@ -14,7 +14,7 @@ TARGETS_DB = $(PLACED_DB)
 HOLD_CELLS_MAX = 4150
 OVERFLOW_MAX = 76
 GLOBAL_ROUTE_LOG = $(BUILD)/logs/asap7/$(DESIGN)/base/5_1_grt.log
-BENCH_LOGS = $(wildcard build/bench/*.log build/signoff/$(DESIGN).bench/bench/run.*.log build/signoff/$(DESIGN)/bench/run.*.log)
+BENCH_LOGS = $(wildcard build/bench/*.log build/signoff/$(DESIGN).bench/bench/run.*.log build/signoff/$(CONFIG)/bench/run.*.log)
 targets:
 	@status=0; \
 	$(MAKE) --no-print-directory check-floorplan LAYOUT_SHELL='$(CHECK_LAYOUT_SHELL)' PLACED_DB=$(TARGETS_DB) || status=1; \

@@ -1,4 +1,4 @@
-ECO_DIR = build/eco
+ECO_DIR = build/eco$(GRADE_SUFFIX)
 ECO_KIT = $(ECO_DIR)/kit
 ECO_RESULTS = $(ECO_DIR)/results/asap7/$(DESIGN)/eco
 ECO_PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -14,7 +14,7 @@ KIT_CAP_SCALE = 1.10
 KIT_CAP_LAYERS = M1 M2 M3 M4 M5 M6 M7
 KIT_BAN_MAX_DRIVE = 1
 
-.PHONY: eco-kit eco-before eco-after eco eco-check eco-signoff
+.PHONY: eco-kit eco-before eco-after eco eco-check eco-signoff eco-layout
 eco-kit: $(ECO_KIT)/banned.txt
 $(ECO_KIT)/banned.txt: eco/kit_update.py $(ECO_PLATFORM)/setRC.tcl $(ECO_PLATFORM)/rcx_patterns.rules
 	rm -rf $(ECO_KIT)
@@ -91,6 +91,8 @@ $(ECO_DIR)/final.def $(ECO_DIR)/final.gds &: $(ECO_RESULTS)/6_final.def
 	cp $(ECO_RESULTS)/6_final.def $(ECO_DIR)/final.def
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/final.gds
 
+eco-layout: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds
+
 # moved share, macros, taps, banned cells and the SLVT share against the frozen places
 ECO_MOVED_MAX_PCT = 5
 ECO_SLVT_MAX_PCT = 25
@@ -112,7 +114,7 @@ eco: eco-check eco-after
 # four-state check is left to the frozen sign-off.
 eco-signoff: eco
 	@status=0; \
-	signoff run signoff/wdu_eco.toml -j 10 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(CONFIG)_eco.toml -j 10 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-check || status=1; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_DIR=$(ECO_DIR)/checks/scan || status=1; \
 	$(MAKE) --no-print-directory targets TARGETS_DEF=$(ECO_DIR)/final.def TARGETS_DB=$(ECO_RESULTS)/6_final.odb || status=1; \
