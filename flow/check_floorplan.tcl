@@ -82,18 +82,18 @@ if {$tile_ys ne [lsort -integer -decreasing $tile_ys]} {
   fail "tile macros are not tile0_lo, tile1_lo, tile0_hi, tile1_hi from north to south"
 }
 
-# soft blockages in front of the pins of both buffer columns
-foreach name {u_bitmap0 u_bitmap1} {
+# soft blockages in front of the pins of both buffer columns, and a strip of 8 um in front of the tile pins
+foreach {name width} {u_bitmap0 10 u_bitmap1 10 u_tile0_lo 8} {
   set edge [[$macro($name) getBBox] xMax]
   set found 0
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if {[$blockage isSoft] && [$box xMin] == $edge && [$box dx] >= 10 * $dbu} {
+    if {[$blockage isSoft] && [$box xMin] == $edge && [$box dx] >= $width * $dbu} {
       set found 1
     }
   }
   if {!$found} {
-    fail "no soft blockage in the pin channel east of the $name column"
+    fail "no soft blockage of $width um in front of the pins of the $name column"
   }
 }
 

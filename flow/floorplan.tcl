@@ -48,6 +48,12 @@ set buffer1_right [expr {$buffer1_left + $buffer1_width}]
 soft_blockage $buffer0_right $core_bottom $buffer1_left $core_top
 soft_blockage $buffer1_right $core_bottom [expr {$buffer1_right + 13.0}] $core_top
 
+# the tile macros bring about 520 pins each out on their east edge, and the read port's logic in the east channel
+# crowded the routes into them (global-route overflow of 79 to 96 tracks, all on that edge), so the first 8 um of
+# the channel are kept for the pins' wires
+set tile_right [expr {$tile_left + $tile_width}]
+soft_blockage $tile_right $core_bottom [expr {$tile_right + 8.0}] $core_top
+
 # activation pins across the band
 set die_height [expr {[[$block getDieArea] dy] / double($dbu)}]
 set act_bits 544
