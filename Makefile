@@ -123,8 +123,10 @@ signoff:
 	done; \
 	exit $$status
 
+# each grade's steps run one at a time, since the ECO stops when the frozen layout is missing
 $(addprefix layouts-,main $(GRADES)): layouts-%:
-	$(MAKE) --no-print-directory final eco-layout GRADE=$(*:main=)
+	$(MAKE) --no-print-directory -j 1 final GRADE=$(*:main=)
+	$(MAKE) --no-print-directory -j 1 eco-layout GRADE=$(*:main=)
 
 signoff-grade: final
 	@status=0; \
@@ -133,6 +135,7 @@ signoff-grade: final
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory targets TARGETS_DEF=$(FINAL_DEF) TARGETS_DB=$(ROUTED_DB) || status=1; \
 	$(MAKE) --no-print-directory clock-targets || status=1; \
+	$(MAKE) --no-print-directory vt-mix || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 

@@ -5,7 +5,7 @@ CELL_LIBS = $(sort $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*)
 MACRO_LIBS = $(foreach macro,$(MACROS),$(KIT)/lib/NLDM/$(macro).lib)
 MODEL_FILES = $(sort $(wildcard models/macros/*.sv models/cells/*.sv))
 
-.PHONY: targets clock-targets
+.PHONY: targets clock-targets vt-mix
 
 # outline, pins and macros by the floorplan check, then cells, wires and latencies
 TARGETS_DEF = $(PLACED_DEF)
@@ -39,3 +39,11 @@ clock-targets:
 	  > $(CHECK_DIR)/clock_tree.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|clock|  macro)' $(CHECK_DIR)/clock_tree.log || tail -5 $(CHECK_DIR)/clock_tree.log; \
 	  exit $$status
+
+# threshold-voltage mix of a layout, and leakage and power by flavour from its sign-off run's power report
+VT_MIX_DEF = $(FINAL_DEF)
+VT_MIX_POWER = build/signoff/$(CONFIG)/power/instances.tsv
+vt-mix:
+	@mkdir -p $(CHECK_DIR)
+	@$(PYTHON) scripts/vt_mix.py --def $(VT_MIX_DEF) --power $(VT_MIX_POWER) > $(CHECK_DIR)/vt_mix.txt; \
+	  status=$$?; cat $(CHECK_DIR)/vt_mix.txt; exit $$status

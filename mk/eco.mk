@@ -120,4 +120,6 @@ eco-signoff: eco
 	$(MAKE) --no-print-directory targets TARGETS_DEF=$(ECO_DIR)/final.def TARGETS_DB=$(ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory clock-targets ROUTED_DB=$(ECO_RESULTS)/6_final.odb ROUTED_SPEF=$(ECO_AFTER)/wdu.spef \
 	  CHECK_DIR=$(ECO_DIR)/checks || status=1; \
+	$(MAKE) --no-print-directory vt-mix VT_MIX_DEF=$(ECO_DIR)/final.def VT_MIX_POWER=build/signoff/$(CONFIG)_eco/power/instances.tsv \
+	  CHECK_DIR=$(ECO_DIR)/checks || status=1; \
 	exit $$status
