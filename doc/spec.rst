@@ -7,7 +7,9 @@ writes it into a double-buffered tile store, which the matrix array reads at 512
 544-bit activation bus crosses the block from north to south through two register ranks.
 
 The block is built on ASAP7 at 1.1 GHz (909 ps) at the slow corner (SS, 0.63 V, 100 C). It holds about 48,000
-standard cells and ten SRAM macros, and is implemented as one flat level, ``wdu``. What is seen at the ports and
+standard cells and ten SRAM macros, and is implemented as one flat level, ``wdu``. A faster speed grade runs ``clk``
+at 1.25 GHz (800 ps) from the same RTL, outline, pins, macro places and power grid, and is built and signed off
+alongside (``make GRADE=1g25``). What is seen at the ports and
 registers is given in the interface chapter. This chapter gives the internal organization, floorplan, clocking,
 power and test structure, and derives the main sizes and margins.
 
@@ -175,7 +177,7 @@ Clocks, modes and resets
      - Period
      - Domain
    * - ``clk``
-     - 909 ps
+     - 909 ps, 800 ps in the 1.25 GHz grade
      - Everything but the register block
    * - ``pclk``
      - 10 ns
@@ -465,12 +467,15 @@ Clock tree
 
 ``clk`` enters at the middle of the west edge. Flops and clock buffers are LVT. The macros' clock pins are taken
 from a branch about 60 ps ahead of the registers, which covers their 50 ps hold time without hold buffers and adds
-that time to the read paths. Registers on port paths at all four edges must lie within 45 ps (5% of the period) of
-the mean arrival, and clock-pin slew at TT stays under 60 ps. Because the macros are clocked early, every port path
+that time to the read paths. Registers on port paths at all four edges must lie within 5% of the period of the mean
+arrival (45 ps at 909 ps, 40 ps at 800 ps), and clock-pin slew at TT stays under 60 ps. Because the macros are clocked early, every port path
 starts or ends at a flop, never at a macro pin.
 
 Clock gates (``ICGx*_ASAP7_75t_L``, test enable on ``scan_en``) gate the value queue entries, the realign and
-expansion registers, the ingress beat register and the tile read-port output register. The expansion output
+expansion registers, the ingress beat register and the tile read-port output register. The beat register's gate is
+open in every cycle in which ``dma_ready`` is set, not only in those with a beat. Only beats that were accepted are
+read from the register, and the gate's enable then comes from a register instead of ``dma_valid``, which arrives
+500 ps into the cycle while the gate is clocked about 140 ps ahead of the registers. The expansion output
 registers feed the tile macros directly, so the tile write side has no data register of its own. The register block
 and the activation ranks are not gated.
 
@@ -562,16 +567,24 @@ once routed (``u_ingress.stage_row_q`` to ``u_ingress.popcount_q`` with no setup
 Threshold voltages
 ------------------
 
-LVT is the base flavour. SLVT is used only by timing repair on combinational cells and stays at or below 25% of all
-cells, for the chip's leakage budget. RVT may be used where slack allows.
+LVT is the base flavour, and flops and clock cells are LVT in both grades. RVT may be used by repair where slack
+allows. SLVT stays at or below 25% of all cells, for the chip's leakage budget.
+
+The 1.1 GHz grade closes on LVT and RVT, and its flow reads no SLVT Liberty. The 1.25 GHz grade reads the SLVT views
+but keeps every SLVT cell out of placement, the clock tree and the ordinary repairs. After the setup repair that
+follows the clock tree, one more pass may only swap a combinational cell to its SLVT twin of the same footprint, on
+a path that still misses the setup margin. SLVT is thus used only by timing repair, on the worst paths and never on
+flops or clock cells. The swap does not avoid the cells that the kit update later bans, since the ban belongs to the
+ECO.
 
 Kit update
 ----------
 
 After sign-off the kit bans a set of SLVT cells and raises wire capacitance by 10% on M1 to M7, with resistance
 unchanged. The change is made as an ECO on the frozen routed database (``6_final.odb`` of the frozen flow), whose RTL,
-constraints and flow scripts stay as they are. The ECO has its own sign-off configuration, ``signoff/wdu_eco.toml``,
-with the block's locked limits. The kit update changes no RTL and no test, so ``eco/`` holds no patch.
+constraints and flow scripts stay as they are. Each grade has its own ECO and sign-off configuration with the
+block's locked limits, ``signoff/wdu_eco.toml`` on ``build/eco`` and ``signoff/wdu_1g25_eco.toml`` on
+``build/eco_1g25``. The steps and margins below are the same for both, and each times its grade's period. The kit update changes no RTL and no test, so ``eco/`` holds no patch.
 
 Updated views
 ~~~~~~~~~~~~~
@@ -602,10 +615,11 @@ neither the flow nor sign-off reads, and 7 inverters and buffers. It is written 
        1.10. The RESOVER tables and the resistance column are unchanged.
 
 The flow's don't-use list already bars every fractional drive (``*xp*``) and every x1.5 drive (``*x1p*``) in all
-flavours, as well as clock gates, latches and every flop but ``DFFHQN`` and ``SDFH``. The frozen flow also reads no
-SLVT Liberty, so the frozen layout holds no SLVT cell. The ban removes the cells from the Liberty itself, so it holds
+flavours, as well as clock gates, latches and every flop but ``DFFHQN`` and ``SDFH``. The 1.1 GHz flow reads no SLVT
+Liberty, so its frozen layout holds no SLVT cell. The 1.25 GHz flow swaps combinational cells to SLVT on its worst
+paths, and the ban then finds the SLVT ``INVx1`` cells among them, which the swap step gives their LVT twins. The ban removes the cells from the Liberty itself, so it holds
 whatever the list says, and it adds the SLVT ``INVx1``, ``DFFHQN`` and ``SDFH`` cells to what the list bars. The ECO
-keeps the flow's list for its own repairs.
+keeps the 1.1 GHz flow's list for its own repairs in both grades, so it may use the SLVT cells that remain.
 
 ECO steps
 ~~~~~~~~~
