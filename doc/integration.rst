@@ -15,7 +15,7 @@ Clocks
      - Source
      - Notes
    * - ``clk``
-     - 1.1 GHz
+     - 1.1 GHz, or 1.25 GHz in the faster grade
      - Cluster clock
      - Enters at the middle of the west edge. Port budgets count from the mean arrival at the port registers.
    * - ``pclk``
@@ -118,7 +118,9 @@ and files and to the updated kit's rules, whose views are the released ones. ``m
 first and builds the ECO where it is missing, so a clean checkout gets every view from the one command. The frozen layout is handed off by setting them to its own files. Every view is a make target of its own, so a second run rebuilds
 only what its inputs changed. The checks below run on every build and leave their figures in
 ``build/handoff/check.txt``, which is written only when all of them pass. The figures below are those of the ECO
-layout of run R17. The whole set took 55 s from that layout, one four-thread session at a time.
+layouts of run R23. The whole set took 34 s for the 1.1 GHz grade, one four-thread session at a time.
+``make handoff GRADE=1g25`` writes the views of the 1.25 GHz grade's ECO layout into ``build/handoff_1g25/`` in the
+same way, and its figures are given beside the 1.1 GHz ones.
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +155,8 @@ layout of run R17. The whole set took 55 s from that layout, one four-thread ses
      - The port-budget procedures, replaced by their results
 
 The GDS is checked against the DEF that sign-off reads. It must have the single top cell ``wdu``, the DEF's outline
-(183.384 x 214.920 um) and, master by master, the DEF's placed cells (118,993 of 173 masters). The DEF must in turn
+(183.384 x 214.920 um) and, master by master, the DEF's placed cells (120,188 of 176 masters at 1.1 GHz, 121,469
+of 242 at 1.25 GHz). The DEF must in turn
 have the database's instance count and die area.
 
 The abstract has the full outline, the 1,992 signal pins (904 shapes on M4 at the west and east edges, 544 each on M5
@@ -168,7 +171,7 @@ The timing models are written from the functional constraints as ``write_sdc`` g
 ``set_driving_cell`` lines, because ``write_timing_model`` counts an input's driving cell into every arc, the clock
 port's included. The constraints' derates (5% for on-chip variation, 10% on the macros) are in force. They enter the
 setup and hold checks and the minimum periods, so the cluster must not derate these again. At SS the first entry of
-the ``dma_valid`` setup check is 51.6 ps and that of its hold check 122.7 ps. Each corner is written in a session that has
+the ``dma_valid`` setup check is -1.2 ps and that of its hold check 149.6 ps (-34.8 ps and 169.8 ps at 1.25 GHz). Each corner is written in a session that has
 loaded only that corner's libraries. A model written from an earlier layout with both SS and FF loaded took the SS
 minimum period of ``clk`` at FF (890.4 ps for 484.1 ps), though its clock-to-output arcs were right. Each model contains the following.
 
@@ -202,31 +205,46 @@ estimates.
      - Greatest late clock to output
      - ``clk`` minimum period
      - ``pclk`` minimum period
-   * - SS
-     - 239.9 ps
-     - 626.2 ps
-     - 876.7 ps (estimate)
-     - 937.8 ps (estimate)
-   * - TT
-     - 169.8 ps
-     - 425.2 ps
-     - 625.5 ps
-     - 642.1 ps
-   * - FF
-     - 129.6 ps
-     - 319.9 ps
-     - 491.3 ps (estimate)
-     - 481.7 ps (estimate)
+   * - SS, 1.1 GHz
+     - 219.5 ps
+     - 641.4 ps
+     - 863.1 ps (estimate)
+     - 972.6 ps (estimate)
+   * - TT, 1.1 GHz
+     - 154.6 ps
+     - 438.0 ps
+     - 623.2 ps
+     - 669.0 ps
+   * - FF, 1.1 GHz
+     - 117.3 ps
+     - 331.8 ps
+     - 490.2 ps (estimate)
+     - 499.0 ps (estimate)
+   * - SS, 1.25 GHz
+     - 265.1 ps
+     - 856.5 ps
+     - 784.7 ps (estimate)
+     - 1079.1 ps (estimate)
+   * - TT, 1.25 GHz
+     - 186.8 ps
+     - 584.2 ps
+     - 572.6 ps
+     - 742.9 ps
+   * - FF, 1.25 GHz
+     - 142.3 ps
+     - 430.5 ps
+     - 456.6 ps (estimate)
+     - 553.3 ps (estimate)
 
 The check reads the three models back with ``read_liberty``. Their pins must equal the database's ports, and each of
 the four figures above must grow from FF to TT to SS, which the mixed-corner model above fails.
 
 The netlist is the database written without its CORE SPACER and CORE WELLTAP cells, that is fill, decap and taps.
-It holds 33,236 instances, the 10 macros and the tie cells included, and must name the same cells as
+It holds 32,633 instances at 1.1 GHz and 33,858 at 1.25 GHz, the 10 macros and the tie cells included, and must name the same cells as
 ``HANDOFF_NETLIST``. It has no supply connections and serves simulation and timing.
 
 The kit's extraction rules hold a single model, so the three SPEF files carry the same values. They are named by
-corner so that a cluster reads each with ``read_spef -corner``. Each holds 35,959 nets with their coupling
+corner so that a cluster reads each with ``read_spef -corner``. Each holds 35,356 nets (36,574 at 1.25 GHz) with their coupling
 capacitances, which is every signal net that has wires or a port. Nets that end on a single cell pin have no wires
 and are left out. The check counts the nets of each file against the database and fails on any net of two or
 more pins without wires.
@@ -243,12 +261,18 @@ own constraints. These slacks only compare the two files, since sign-off judges 
    * - Mode
      - Worst setup slack at SS
      - Worst hold slack at SS
-   * - func
-     - 32.28 ps
-     - 30.23 ps
-   * - shift
-     - 4288.17 ps
-     - 30.23 ps
+   * - func, 1.1 GHz
+     - 45.94 ps
+     - 29.96 ps
+   * - shift, 1.1 GHz
+     - 4253.75 ps
+     - 29.96 ps
+   * - func, 1.25 GHz
+     - 15.04 ps
+     - 29.70 ps
+   * - shift, 1.25 GHz
+     - 4096.89 ps
+     - 29.70 ps
 
 Not checked: the GDS against the database other than through the DEF, the parasitic values against another
 extractor, and the timing models against flat timing of a cluster, since no cluster exists yet.

@@ -233,7 +233,11 @@ short, and write data crosses over the macros on M6. Buffer 0 (``u_bitmap0``, ``
 which leaves a row of tapped cells after the 2 um row halo on each side. The four tile macros form one column at the
 east side (187.49 um stacked, ``tile0_lo``, ``tile1_lo``, ``tile0_hi``, ``tile1_hi`` from north to south, so each
 half's read mux is local), with a 16 um channel east of it for the read-port registers. The channels in front of the
-buffer macros' pins carry soft placement blockages. Stacked macros stand two 48 nm tracks apart, because the lowest
+buffer macros' pins carry soft placement blockages, and so does the first 8 um of the east channel. Each tile macro
+brings about 520 pins out on its 46.8 um edge, and the read port's ports lie on 36 um of the east edge for each half
+against the 94 um that the half's two macros span, so the read logic gathers beside the pins. Without the strip, and
+at a placement density of 0.62, global route ended with 79 to 96 tracks of overflow on M6 along that edge; with the
+strip and a density of 0.55 it ends with 43 to 45 (``runs/r21_tile_pin_congestion.rst``). Stacked macros stand two 48 nm tracks apart, because the lowest
 pin of each macro lies 48 nm above its edge and the wide M4 obstruction of the macro below needs 72 nm of spacing.
 
 Pins are placed by interface: DMA, APB, clocks, resets and scan on the west edge, the tile read port on the east
@@ -563,6 +567,74 @@ Hold is repaired in three steps, each with its own margin:
 Setup repair aims 30 ps past the uncertainty, because gated and free branches of the tree land up to 38 ps apart
 once routed (``u_ingress.stage_row_q`` to ``u_ingress.popcount_q`` with no setup margin), and its result was
 3 to 6 ps below sign-off's (R15 and R17).
+
+1.25 GHz grade
+~~~~~~~~~~~~~~
+
+At 800 ps the cycle is 109 ps shorter, and the port delays stay in picoseconds, so the port paths lose the whole
+difference. The limit on a port register's offset from the mean falls to 40 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Output: wire after the register
+     - Input: wire before the register
+   * - DMA
+     - 500 ps
+     - 800 - 500 - 30 - 40 - 95 = 135 ps
+     - 800 - 500 - 30 = 270 ps, less setup and offset
+   * - Activation
+     - 410 ps
+     - 800 - 410 - 30 - 40 - 95 = 225 ps, about 210 after OCV
+     - 360 ps, less setup and offset
+   * - Tile read
+     - 365 ps
+     - 800 - 365 - 30 - 40 - 95 = 270 ps
+     - 405 ps, less setup and offset
+
+The DMA inputs are the tightest. A clock gate whose enable comes from a DMA input has 270 ps less the gate's lead
+on its registers (about 140 ps) and its setup (55 ps), which no layout meets, so the beat register's gate takes
+``ready_q`` (Clock tree). The DMA input buffers are moved to their pins after the clock tree
+(``PORT_BUFFERS_AT_PINS``), so that the wire from a pin to its register lies on a net that repair may buffer. With
+the buffers where placement put them, up to 125 um from their pins, the port nets carried that wire and missed by up
+to 40 ps.
+
+An SRAM read leaves a path from a macro to a queue register about 490 ps for wire and two mux levels. The macros'
+clock lead does not depend on the period. It covers their 50 ps of hold and 10 ps of uncertainty, less the clock to
+output of the register that drives a macro input (about 25 ps at FF), so it stays at 60 ps, held to 50 to 70 ps by
+``make clock-targets``. The paths into the macros lose the lead, which leaves them 800 - 60 - 55 - 30 = 655 ps for
+clock to output, wire and logic.
+
+The slack of each kind of path on the 1.25 GHz layout at sign-off's SS extraction (run R23):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack
+   * - ``dma_valid`` to the ingress counters
+     - +22.8 ps
+   * - Bitmap queue read to ``u_realign.realign_index_q`` (queue multiplexer and prefix popcount)
+     - +23.7 ps
+   * - ``dma_data`` to ``u_ingress.beat_q``
+     - +37.0 ps
+   * - Expansion network
+     - +48.8 ps
+   * - ``dma_ready``
+     - +58.8 ps
+   * - Pointer loop into ``u_realign.pointer_q``
+     - +117.2 ps
+   * - ``u_realign.pointer_q`` to the value queue's pop and to the rotator's select copies
+     - +177.3 ps, +207.1 ps
+   * - Macro reads, and paths into the macros
+     - +363.9 ps, +166.0 ps
+   * - Activation rank 1 from ``act_in``, ``act_out`` from rank 2
+     - +133.1 ps, +178.4 ps
+
+Setup repair keeps its 30 ps margin in this grade, and the last pass swaps combinational cells to SLVT where a path
+still misses it (Threshold voltages).
 
 Threshold voltages
 ------------------

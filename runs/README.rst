@@ -171,3 +171,48 @@ Overflow is global-route overflow in tracks. A record of each run that decided s
      - 0
      - 183.4 x 214.9
      - ``r17_release_1_1``
+   * - R18
+     - 1.25 GHz grade, global route (estimated wires)
+     - -50.2
+     - -1,939.7
+     - not timed
+     - 68 tracks
+     - not routed
+     - 183.4 x 214.9
+     - ``r18_fast_grade_paths``
+   * - R19
+     - 1.25 GHz grade, global route (estimated wires)
+     - -39.5
+     - -140.1
+     - not timed
+     - 110 tracks
+     - not routed
+     - 183.4 x 214.9
+     - ``r18_fast_grade_paths``
+   * - R20
+     - 1.25 GHz grade, GDS, ECO, sign-off timing and power groups; 1.1 GHz grade to GDS
+     - +35.4 (1.25 GHz)
+     - 0
+     - +8.2
+     - 79 tracks, 96 at 1.1 GHz
+     - 0
+     - 183.4 x 214.9
+     - ``r18_fast_grade_paths``
+   * - R21
+     - eleven builds of both grades to global route
+     - not timed
+     - not timed
+     - not timed
+     - 43 to 96 tracks
+     - not routed
+     - 183.4 x 214.9
+     - ``r21_tile_pin_congestion``
+   * - R22
+     - both grades to GDS and ECO, whole sign-off of the 1.25 GHz layout
+     - +22.8 (1.25 GHz)
+     - 0
+     - +7.9
+     - 43 tracks, 45 at 1.1 GHz
+     - 0
+     - 183.4 x 214.9
+     - ``r21_tile_pin_congestion``

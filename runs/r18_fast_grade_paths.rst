@@ -1,13 +1,13 @@
-R18: the 1.25 GHz grade, paths at 800 ps
-=========================================
+R18 to R20: the 1.25 GHz grade, paths at 800 ps
+===============================================
 
-R18 is three builds of the 1.25 GHz grade (``make GRADE=1g25``) from an empty build folder, to global route, each
-with the fixes that the one before called for. The first is release 1.1's flow with ``clk`` at 800 ps and nothing
-else changed. Paths were read at global route with the timer on the saved database, propagated clocks and wires
-estimated from placement, and the third build was taken to GDS and through the ECO.
+R18 to R20 are builds of the 1.25 GHz grade (``make GRADE=1g25``) from an empty build folder, each with the fixes
+that the one before called for. R18 is release 1.1's flow with ``clk`` at 800 ps and nothing else changed. Paths were
+read at global route with the timer on the saved database, propagated clocks and wires estimated from placement. R20
+was taken to GDS, through the ECO and through sign-off's timing and power groups.
 
-First build: release 1.1's flow at 800 ps
------------------------------------------
+R18: release 1.1's flow at 800 ps
+---------------------------------
 
 Setup at global route was -50.2 ps with 279 ends below 30 ps of slack, in three groups:
 
@@ -52,8 +52,8 @@ The input delay counts from the mean register arrival (306.4 ps), while the gate
 162.1 ps. Beside the 500 ps input delay, 30 ps of uncertainty and 54 ps of gate setup, that left 72 ps for the
 port's wire and two gates.
 
-Second build: SLVT swap and port buffers at their pins
-------------------------------------------------------
+R19: SLVT swap and port buffers at their pins
+---------------------------------------------
 
 The flow of the fast grade then read the SLVT views with every SLVT cell barred, except in one setup pass after the
 clock tree's repair that may only swap combinational cells to SLVT, and it moved the DMA input buffers to their pins
@@ -62,8 +62,8 @@ dropped. The realign paths closed (+14.3 ps) with 1,201 SLVT cells (3.6%), and t
 -13.3 ps, but the gate's enable still missed by 39.5 ps, now with only the port, a ``BUFx6f`` and one ``AO21x2``
 before it. Global-route overflow rose to 110 tracks.
 
-Third build: the gate opens on ``ready_q``
-------------------------------------------
+R20: the gate opens on ``ready_q``
+----------------------------------
 
 No placement or tree can take 40 ps from a path that is one gate long, and the gate's lead on its registers is
 what keeps them at the mean arrival. The beat register is read only in the cycles after an accepted beat: the
@@ -76,9 +76,9 @@ runs. The 1.1 GHz grade takes the same RTL.
    :header-rows: 1
 
    * - Figure at 800 ps
-     - First
-     - Second
-     - Third
+     - R18
+     - R19
+     - R20
    * - Setup at global route (estimated wires)
      - -50.2 ps
      - -39.5 ps
@@ -108,10 +108,10 @@ runs. The 1.1 GHz grade takes the same RTL.
      -
      - 81.79 mW
 
-At sign-off the worst setup paths of the third build were ``dma_data`` into ``u_ingress.beat_q`` (+35.4 ps) and
+At sign-off the worst setup paths of R20 were ``dma_data`` into ``u_ingress.beat_q`` (+35.4 ps) and
 ``dma_kind`` into ``u_ingress.bitmap_beats_q`` (+36.0 ps). The ECO replaced 163 ``INVx1_ASAP7_75t_SL`` cells by
 their LVT twins, the first banned instances that it has met, and timed setup at +24.1 ps and hold at +8.5 ps with
 the updated views, so its repair had nothing to do.
 
-The third build missed one target: global-route overflow was 79 tracks against 76, and the 1.1 GHz grade rebuilt
-with the new RTL came to 96. R19 takes that up.
+R20 missed one target: global-route overflow was 79 tracks against 76, and the 1.1 GHz grade rebuilt
+with the new RTL came to 96. R21 and R22 take that up.

@@ -1,9 +1,10 @@
-R19: overflow at the tile pins
-==============================
+R21 and R22: overflow at the tile pins
+=====================================
 
-After R18 the global router ended with 96 tracks of overflow in the 1.1 GHz grade and 79 in the 1.25 GHz grade,
-against the target of 76. R19 is a set of builds of both grades to global route, each changing one thing in the
-floorplan or placement, and then both grades built to GDS with the fix.
+After R20 the global router ended with 96 tracks of overflow in the 1.1 GHz grade and 79 in the 1.25 GHz grade,
+against the target of 76. R21 is eleven builds of both grades to global route, each changing the floorplan or the
+placement density. R22 built both grades to GDS and through the ECO with the fix, and ran the whole sign-off of the
+1.25 GHz layout.
 
 Cause
 -----
@@ -43,7 +44,7 @@ Trials
    * - Change
      - 1.1 GHz
      - 1.25 GHz
-   * - None (R18's third build)
+   * - None (R20)
      - 96
      - 79
    * - Soft blockage over the first 4 um of the east channel
@@ -65,7 +66,8 @@ Trials
      -
      - 54
 
-Overflow in tracks at global route. Without the port buffers at their pins, the fast grade's last setup pass swapped
+Overflow in tracks at global route. Raising the router's congestion iterations from 30 to 100 on the 1.1 GHz
+build of R20 ended at the same 96 tracks, since the router had stopped gaining after its sixth report. Without the port buffers at their pins, the fast grade's last setup pass swapped
 19.1% of the cells to SLVT to close the DMA inputs, so that setting stays. With the 8 um strip alone, the fast grade
 kept a second hotspot over the buffer columns (x = 30 to 50 um, y = 160 to 180 um), which the lower density removed.
 
@@ -114,3 +116,9 @@ Fix and result
      - +13.7 ps
 
 Router violations were 0 in every routed build.
+
+The whole sign-off of R22's 1.25 GHz layout (``signoff/wdu_1g25.toml``) passed 28 checks and failed only the
+record, since ``runs/signoff.csv`` had no row of that configuration yet: setup +22.8 ps, hold +7.9 ps, power
+81.90 mW at the 1.25 GHz workload. The worst setup paths were ``dma_valid`` into ``u_ingress.bitmap_beats_q``
+and the bitmap queue read into ``u_realign.realign_index_q`` (+23.7 ps). A power run of the 1.1 GHz layout gave
+80.49 mW.
