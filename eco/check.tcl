@@ -13,6 +13,11 @@ proc logic {type} {
   expr {[string match CORE* $type] && $type ni {CORE_SPACER CORE_WELLTAP}}
 }
 
+# cell name without its drive and threshold voltage, such as AO21 for AO21x2_ASAP7_75t_SL
+proc cell_family {master} {
+  return [regsub {x[0-9]*(p[0-9]+)?f?$} [lindex [split $master _] 0] {}]
+}
+
 source eco/banned.tcl
 set banned [banned_cells]
 
@@ -45,6 +50,10 @@ foreach line [split [read $places] \n] {
       incr moved
     } elseif {[[$inst getMaster] getName] ne $master} {
       incr resized
+      # a resized cell keeps its function: the same family at another drive or threshold voltage
+      if {[cell_family [[$inst getMaster] getName]] ne [cell_family $master]} {
+        fail "frozen cell $name changed from $master to [[$inst getMaster] getName]"
+      }
     }
   }
 }
