@@ -742,7 +742,10 @@ included) except taps, fill and decap cells. The macros are not counted. A froze
 place or orientation changed or when it was removed. A cell resized or swapped in place counts as unmoved. At most 5% of the frozen instances may move, which
 sign-off computes from its own figures as (cells_moved + cells_removed) / (placed_cells - cells_added + cells_removed).
 Macros, taps, pins and the outline must not move. No banned cell may remain, and SLVT stays at or below 25% of the
-logic cells.
+logic cells. A frozen cell whose master changed must keep its cell family, that is its name without drive and
+threshold voltage (``INVx1_ASAP7_75t_SL`` may become ``INVx1_ASAP7_75t_L`` or ``INVx2_ASAP7_75t_SL``). Sign-off's
+own check of the frozen logic cannot judge a replaced banned cell, since it reads the frozen layout with the updated
+views, so ``make eco-check`` holds this rule in its place.
 
 ``make eco-check`` holds the ECO layout to these limits against the places recorded from the frozen database. The
 sign-off configuration keeps the pins, outline and logic of the frozen layout through its ``[frozen]`` table, and
