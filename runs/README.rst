@@ -216,3 +216,12 @@ Overflow is global-route overflow in tracks. A record of each run that decided s
      - 0
      - 183.4 x 214.9
      - ``r21_tile_pin_congestion``
+   * - R23
+     - both grades to GDS and ECO, whole sign-off of four configurations with record
+     - +59.2, +22.8 at 1.25 GHz
+     - 0
+     - +8.8, +7.9 at 1.25 GHz
+     - 45 tracks, 43 at 1.25 GHz
+     - 0
+     - 183.4 x 214.9
+     - ``r23_release_1_2``
