@@ -118,7 +118,8 @@ and files and to the updated kit's rules, whose views are the released ones. ``m
 first and builds the ECO where it is missing, so a clean checkout gets every view from the one command. The frozen layout is handed off by setting them to its own files. Every view is a make target of its own, so a second run rebuilds
 only what its inputs changed. The checks below run on every build and leave their figures in
 ``build/handoff/check.txt``, which is written only when all of them pass. The figures below are those of the ECO
-layouts of run R23. The whole set took 34 s for the 1.1 GHz grade, one four-thread session at a time.
+layouts of run R22, whose databases and DEF files are identical to those of run R23. The whole set took 34 s for
+the 1.1 GHz grade, one four-thread session at a time.
 ``make handoff GRADE=1g25`` writes the views of the 1.25 GHz grade's ECO layout into ``build/handoff_1g25/`` in the
 same way, and its figures are given beside the 1.1 GHz ones.
 
