@@ -238,7 +238,7 @@ At sign-off the replacement and the higher capacitance together cost 6.7 ps of s
 
 Sign-off's ``frozen`` check failed its ``logic`` item on this layout::
 
-   FAIL  frozen       3 of 4 items passed
+   FAIL  frozen       2 of 3 items passed, 165 s
          fail logic: 5824 changes: _28556_ (removed), _28564_ (removed), _28568_ (removed), _28569_ (removed),
          _28590_ (removed) and 5819 more
 
