@@ -268,7 +268,7 @@ figures that R23 had written to ``runs/signoff.csv`` and the 'tool:' row in ``tb
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS wdu_1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    PASS  record       23 of 23 items passed, 0 s
-   FAIL  frozen       2 of 3 items passed, 157 s   (the 'tool:' row, open, which a release allows no more)
+   FAIL  frozen       2 of 3 items passed, 157 s   (open on its 'tool:' row, which --release does not allow)
    SIGNOFF FAIL wdu_1g25_eco (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
 
 ``make handoff`` and ``make handoff GRADE=1g25`` wrote both grades' views with every check passing, from R22's ECO
