@@ -594,18 +594,18 @@ difference. The limit on a port register's offset from the mean falls to 40 ps.
      - 800 - 365 - 30 - 40 - 95 = 270 ps
      - 405 ps, less setup and offset
 
-The DMA inputs are the tightest. A clock gate whose enable comes from a DMA input has 270 ps less the gate's lead
-on its registers (about 140 ps) and its setup (55 ps), which no layout meets, so the beat register's gate takes
-``ready_q`` (Clock tree). The DMA input buffers are moved to their pins after the clock tree
+The DMA inputs are the tightest. A clock gate whose enable comes from a DMA input has 270 ps, less the time by which
+the gate is clocked ahead of its registers (about 140 ps) and its setup (55 ps). In R18 that left 72 ps, where the
+port, its buffer and two gates took 121 ps, so the beat register's gate takes ``ready_q`` (Clock tree). The DMA input buffers are moved to their pins after the clock tree
 (``PORT_BUFFERS_AT_PINS``), so that the wire from a pin to its register lies on a net that repair may buffer. With
 the buffers where placement put them, up to 125 um from their pins, the port nets carried that wire and missed by up
 to 40 ps.
 
-An SRAM read leaves a path from a macro to a queue register about 490 ps for wire and two mux levels. The macros'
-clock lead does not depend on the period. It covers their 50 ps of hold and 10 ps of uncertainty, less the clock to
+An SRAM read leaves a path from a macro to a queue register about 490 ps for wire and two mux levels. How far the
+macros are clocked ahead of the registers does not depend on the period. It covers their 50 ps of hold and 10 ps of uncertainty, less the clock to
 output of the register that drives a macro input (about 25 ps at FF), so it stays at 60 ps, held to 50 to 70 ps by
-``make clock-targets``. The paths into the macros lose the lead, which leaves them 800 - 60 - 55 - 30 = 655 ps for
-clock to output, wire and logic.
+``make clock-targets``. The paths into the macros lose those 60 ps, which leaves them 800 - 60 - 55 - 30 = 655 ps
+for clock to output, wire and logic.
 
 The slack of each kind of path on the 1.25 GHz layout at sign-off's SS extraction (run R23):
 

@@ -65,8 +65,10 @@ before it. Global-route overflow rose to 110 tracks.
 R20: the gate opens on ``ready_q``
 ----------------------------------
 
-No placement or tree can take 40 ps from a path that is one gate long, and the gate's lead on its registers is
-what keeps them at the mean arrival. The beat register is read only in the cycles after an accepted beat: the
+After the port and its buffer the path was one gate long. What remained was the 144 ps by which the gate is
+clocked ahead of the mean, and that time is the gate's own delay and the tree below it, which keep the beat register
+at the mean arrival. Clocking the gate 40 ps later would have moved the register, a port register, to about 25 ps
+after the mean (by reasoning from the arrivals above, not tried). The beat register is read only in the cycles after an accepted beat: the
 bitmap stage reads it for four cycles after a bitmap beat, during which ``dma_ready`` is 0 for three cycles, and
 a value write reads it in the next cycle. It can therefore take the port's data in every cycle in which
 ``ready_q`` is set, and the gate's enable became ``ready_q`` (commit 7043e7b). The testbench passed unchanged, 17

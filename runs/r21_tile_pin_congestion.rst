@@ -32,8 +32,7 @@ The nets with M6 guides in the box x = 160 to 170, y = 115 to 140 um:
 Each tile macro brings about 520 pins out on its east edge (46.8 um). The ports ``tile_rd_data[255:0]`` lie at
 y = 107 to 143 um, while the two macros of the low half span y = 107 to 201 um, so the read port's logic gathers at
 the ports and its wires run along the pin edge. The channel itself was not full (at most 41% of its area in any
-15 um bin), but its cells stood right against the pins. The placement density of 0.62 also packed the logic west of
-the tile column up to the macro edge.
+15 um bin), but its cells stood right against the pins.
 
 Trials
 ------
