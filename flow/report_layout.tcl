@@ -61,18 +61,37 @@ if {[dict exists $flavors SL]} {
   puts [format "slvt share %.1f %%" [expr {100.0 * [dict get $flavors SL] / $cells}]]
 }
 
-# clock arrival at the registers and the macros, by corner
+# the clock gate that a register hangs behind, or root where only buffers lie between it and the port
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$cell getName]
+    }
+    if {![string match BUF* $master]} break
+    set net [[$cell findITerm A] getNet]
+  }
+  return root
+}
+
+# clock arrival at the registers and the macros, by corner, and at the slow corner by clock gate
 if {$::clock_tree_built} {
   foreach clock {clk pclk} {
     foreach corner {slow fast typical} {
       set arrivals {}
-      set slews {}
+      set groups {}
       foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
         set cell [$pin instance]
         if {[regexp {^(fakeram|ICG)} [get_property $cell ref_name]]} continue
         with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
         if {[regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
-          lappend arrivals [expr {($early + $late) / 2}]
+          set arrival [expr {($early + $late) / 2}]
+          lappend arrivals $arrival
+          dict lappend groups [clock_gate_of [sta::sta_to_db_inst $cell]] $arrival
         }
       }
       set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
@@ -81,6 +100,12 @@ if {$::clock_tree_built} {
       puts [format "%s %s: %d registers, latency mean %.1f, %.1f to %.1f ps, spread %.1f ps" $clock $corner \
         [llength $arrivals] $mean $low $high [expr {$high - $low}]]
       set mean_arrival($clock,$corner) $mean
+      if {$corner ne "slow"} continue
+      dict for {gate group} $groups {
+        puts [format "%s %s: behind %s, %d registers, %+.1f ps from the mean, %+.1f to %+.1f ps" $clock $corner \
+          $gate [llength $group] [expr {[tcl::mathop::+ {*}$group] / [llength $group] - $mean}] \
+          [expr {[tcl::mathfunc::min {*}$group] - $mean}] [expr {[tcl::mathfunc::max {*}$group] - $mean}]]
+      }
     }
   }
   foreach inst [$block getInsts] {
