@@ -564,9 +564,13 @@ Hold is repaired in three steps, each with its own margin:
      - The routed clock reaches some registers about 10 ps later than global route estimated (the ingress beat
        register behind its gate), and sign-off gave up to 2.2 ps less hold than the flow's extraction (0.2 to 2.2 ps in R10, R15 and R17).
 
-Setup repair aims 30 ps past the uncertainty, because gated and free branches of the tree land up to 38 ps apart
-once routed (``u_ingress.stage_row_q`` to ``u_ingress.popcount_q`` with no setup margin), and its result was
-3 to 6 ps below sign-off's (R15 and R17).
+Setup repair aims 30 ps past the uncertainty. The margin was set when gated and free branches of the tree landed up
+to 38 ps apart once routed (``u_ingress.stage_row_q`` to ``u_ingress.popcount_q`` with no setup margin). The tree
+now balances them. In R23's routed layouts the registers' clock arrivals at SS lie within 18.5 ps (1.1 GHz) and
+17.4 ps (1.25 GHz), and the mean arrival behind each clock gate is within 7.3 ps of the mean of all registers
+(``make layout-report STAGE=6_final``). The margin is kept because of the 1.25 GHz grade's SLVT pass. With a margin
+of 15 ps (R24) that pass left 7,093 SLVT cells instead of 1,196, and sign-off setup fell from +22.8 to +14.3 ps,
+while the 1.1 GHz grade gave up 16 ps of setup to save 91 of its 32,623 cells.
 
 1.25 GHz grade
 ~~~~~~~~~~~~~~

@@ -56,9 +56,10 @@ export POST_CTS_TCL = flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC = constraints/wdu_func.sdc
 # repair margins, derived in the specification's timing budgets. Setup repair aims 30 ps past the uncertainty,
-# because gated branches of the tree land up to 38 ps apart once routed. Hold repair keeps 5 ps on estimated wires,
-# global route repairs only misses (its margin is set where the Makefile runs that stage), and the misses left
-# after routing are repaired on the extracted layout with 5 ps kept for the difference from sign-off's extraction.
+# since with less the faster grade's SLVT pass swaps several times as many cells. Hold repair keeps 5 ps on
+# estimated wires, global route repairs only misses (its margin is set where the Makefile runs that stage), and the
+# misses left after routing are repaired on the extracted layout with 5 ps kept for the difference from sign-off's
+# extraction.
 export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN = 5
 export POST_DETAIL_ROUTE_TCL = flow/routed_hold.tcl

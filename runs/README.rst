@@ -225,3 +225,12 @@ Overflow is global-route overflow in tracks. A record of each run that decided s
      - 0
      - 183.4 x 214.9
      - ``r23_release_1_2``
+   * - R24
+     - both grades to GDS with a setup margin of 15 ps, sign-off slack, clocks and electrical groups
+     - +43.1, +14.3 at 1.25 GHz
+     - 0
+     - +8.9, +6.2 at 1.25 GHz
+     - 44 tracks, 33 at 1.25 GHz
+     - 0
+     - 183.4 x 214.9
+     - ``r24_clock_spread_and_margin``
