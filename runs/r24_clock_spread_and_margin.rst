@@ -141,10 +141,10 @@ rank-1 flop, counted on each grade's saved databases:
      - 5 chains gain a second cell
      - 243 chains gain an ``HB1xp67``, 361 chains have two cells
 
-Both grades need the same delay there. In a timer session on the clock-tree databases, ``u_act.rank1_q[7]`` was
-clocked 25.0 and 24.9 ps at FF after the register from whose arrival its input delay counts. The hold repair after
-the tree gave that input an ``HB4xp67`` at 1.1 GHz, with 15.2 ps of hold left, and an ``HB3xp67`` at 1.25 GHz, with
-3.9 ps left. Setup was not the limit, since the same input kept 198.9 ps of setup at 1.25 GHz. The routed wires then
-took those few picoseconds back, and the later repairs added a second cell. Why the repair chose the smaller cell in
-the faster grade was not found. Its flow also reads the SLVT views and runs the SLVT pass just before this repair.
-Nothing was changed for it: the extra 356 cells are 1.1% of the cells, and hold at FF is met in both grades.
+Both grades need about the same delay there. In a timer session on the clock-tree databases, ``u_act.rank1_q[7]`` was
+clocked 25.0 and 24.9 ps at FF after the register from whose arrival its input delay counts. The hold repair after the
+tree gave that input an ``HB4xp67`` at 1.1 GHz, with 15.2 ps of hold left, and an ``HB3xp67`` at 1.25 GHz, with 3.9 ps
+left. Setup was not the limit, since the same input kept 198.9 ps of setup at 1.25 GHz. The routed wires then took
+those few picoseconds back, and the later repairs added a second cell. Why the repair chose the smaller cell in the
+faster grade was not found. Its flow also reads the SLVT views and runs the SLVT pass just before this repair. Nothing
+was changed for it: the extra 356 cells are 1.1% of the cells, and hold at FF is met in both grades.
