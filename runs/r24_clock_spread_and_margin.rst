@@ -143,8 +143,27 @@ rank-1 flop, counted on each grade's saved databases:
 
 Both grades need about the same delay there. In a timer session on the clock-tree databases, ``u_act.rank1_q[7]`` was
 clocked 25.0 and 24.9 ps at FF after the register from whose arrival its input delay counts. The hold repair after the
-tree gave that input an ``HB4xp67`` at 1.1 GHz, with 15.2 ps of hold left, and an ``HB3xp67`` at 1.25 GHz, with 3.9 ps
-left. Setup was not the limit, since the same input kept 198.9 ps of setup at 1.25 GHz. The routed wires then took
-those few picoseconds back, and the later repairs added a second cell. Why the repair chose the smaller cell in the
-faster grade was not found. Its flow also reads the SLVT views and runs the SLVT pass just before this repair. Nothing
-was changed for it: the extra 356 cells are 1.1% of the cells, and hold at FF is met in both grades.
+tree gave that input an ``HB4xp67`` at 1.1 GHz and an ``HB3xp67`` at 1.25 GHz. Setup was not the limit, since the same
+input kept 198.9 ps of setup at 1.25 GHz. The same session put each delay cell in turn ahead of three rank-1 flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold at FF after the tree
+     - ``HB2xp67``
+     - ``HB3xp67``
+     - ``HB4xp67``
+   * - ``act_in[7]``, ``[58]``, ``[300]``, 1.1 GHz
+     - -5.8, -5.4, -1.8 ps
+     - +4.2, +4.7, +8.3 ps
+     - +15.2, +15.8, +19.4 ps
+   * - ``act_in[7]``, ``[58]``, ``[300]``, 1.25 GHz
+     - -6.3, -1.2, -5.3 ps
+     - +3.9, +9.3, +4.8 ps
+     - +15.1, +20.8, +16.0 ps
+
+An ``HB3xp67`` meets the 5 ps margin of that repair narrowly or not at all, and the routed wires then took a few
+picoseconds back, so the later repairs added a second cell where it had been chosen. At 1.1 GHz the repair took
+``HB4xp67`` even where ``HB3xp67`` left 8.3 ps, so its choice does not follow the margin alone, and why it chose the
+smaller cell in the faster grade was not found. Nothing was changed for it: the extra 356 cells are 1.1% of the cells,
+and hold at FF is met in both grades.
