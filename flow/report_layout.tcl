@@ -91,7 +91,9 @@ if {$::clock_tree_built} {
         if {[regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
           set arrival [expr {($early + $late) / 2}]
           lappend arrivals $arrival
-          dict lappend groups [clock_gate_of [sta::sta_to_db_inst $cell]] $arrival
+          if {$corner eq "slow"} {
+            dict lappend groups [clock_gate_of [sta::sta_to_db_inst $cell]] $arrival
+          }
         }
       }
       set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]

@@ -49,11 +49,11 @@ databases (``STAGE=6_final``, extracted wires)::
      - 18.5 ps
      - 17.4 ps
 
-The tree no longer lands gated branches 38 ps apart from free ones: every group's mean lies within 7.3 ps of the
-mean of all registers. After the clock tree (``STAGE=4_cts``, wires estimated from placement) the spread was 15.6 and
-15.3 ps. A timer session on the same databases, outside the project's scripts, compared each register's arrival
-after the tree with its routed arrival: with the common shift taken out (18.9 and 17.8 ps), each register moved by
--9.7 to +7.1 ps, and 90% of them by -6.5 to +4.6 ps.
+The tree no longer lands gated branches 38 ps apart from free ones: every group's mean lies within 7.3 ps of the mean
+of all registers. After the clock tree (``STAGE=4_cts``, wires estimated from placement) the spread was 15.6 and 15.3
+ps. A timer session outside the project's scripts, on the clock-tree databases and on sign-off's routed databases with
+the flow's extraction, compared each register's arrival after the tree with its routed arrival: with the common shift
+taken out (18.9 and 17.8 ps), each register moved by -9.7 to +7.1 ps, and 90% of them by -6.5 to +4.6 ps.
 
 Setup margin of 15 ps
 ---------------------
