@@ -4,6 +4,7 @@
     "rtl/wdu_reset_sync.sv",
     "rtl/wdu_sync.sv",
     "rtl/wdu_clock_gate.sv",
+    "rtl/wdu_macro_clock_gate.sv",
     "rtl/wdu_sram_256x64.sv",
     "rtl/wdu_sram_256x128.sv",
     "rtl/wdu_sram_64x256.sv",

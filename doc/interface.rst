@@ -131,6 +131,9 @@ of a bus occupies bits ``8i+7`` down to ``8i``.
 
 In functional mode ``scan_en`` and ``scan_mode`` are held at 0. The scan chains are added by the layout flow, so in
 the RTL ``scan_in`` is unused and ``scan_out`` is 0.
+While ``scan_en`` is 1 no buffer or tile macro is read, written or clocked, so the contents of both buffers and
+both tiles are left as they were. What the logic holds after a shift is undefined, and both domains must be reset
+before functional use.
 
 Fills
 -----

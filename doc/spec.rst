@@ -167,6 +167,21 @@ while the tile is being filled. A read of a tile that is not ready never reaches
 cycle in which its tile is released reaches the macro in the next cycle, and the write side waits one cycle for it
 before it writes the first row of the next fill. No macro therefore sees a read and a write in one cycle.
 
+Macro clock gating
+~~~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper (``wdu_sram_256x64``, ``wdu_sram_256x128``, ``wdu_sram_64x256``) has the ports ``clk``,
+``scan_en``, ``enable``, ``write``, ``address``, ``write_data`` and ``read_data``, and holds its macro as ``u_macro``
+behind a clock gate of its own (``wdu_macro_clock_gate``, an ``ICGx5_ASAP7_75t_L``). A cycle accesses the macro when
+``enable`` is 1 and ``scan_en`` is 0. That access term drives both the gate's enable and the macro's ``ce_in``, so
+the macro's clock pin rises exactly in the cycles that access it, and its behaviour does not rest on the gate alone.
+The macro holds ``rd_out`` and its array when it is not accessed, so the gate changes no function.
+
+The gate is never opened by reset and its test enable is tied to 0. While ``scan_en`` is 1 no macro is enabled or
+clocked, so a scan shift neither reads nor writes a macro, whatever the shifted flops hold. The macros are accessed
+in about a quarter of the cycles of the workload, and each idle cycle saves the 1.345 pJ that the macro's Liberty
+charges for each clock edge.
+
 Clocks, modes and resets
 ------------------------
 
@@ -480,8 +495,14 @@ expansion registers, the ingress beat register and the tile read-port output reg
 open in every cycle in which ``dma_ready`` is set, not only in those with a beat. Only beats that were accepted are
 read from the register, and the gate's enable then comes from a register instead of ``dma_valid``, which arrives
 500 ps into the cycle while the gate is clocked about 140 ps ahead of the registers. The expansion output
-registers feed the tile macros directly, so the tile write side has no data register of its own. The register block
-and the activation ranks are not gated.
+registers feed the tile macros directly, so the tile write side has no data register of its own. The activation
+ranks are not gated.
+
+In the register block, the ``pclk`` registers that load on an enable stand behind ``pclk`` gates: ``CTRL`` (gated by
+its APB write), the control set being sent (``control_send``, gated by the launch of a request) and the status copy
+(``status_copy``, gated by an accepted snapshot). The gate of ``control_send`` has no reset term, because that
+register is not reset and must hold while a request is raised. The ``clk`` receivers of the two handshakes load on
+one-cycle ``clk`` pulses and stay on ``clk``, and the three error bits load on every ``pclk`` edge and stay ungated.
 
 Scan
 ----

@@ -150,6 +150,7 @@ module wdu #(
   wdu_buffers u_buffers (
     .clk                  (clk),
     .reset                (reset),
+    .scan_en              (scan_en),
     .bitmap_write         (bitmap_write),
     .bitmap_write_buffer  (bitmap_write_buffer),
     .bitmap_write_address (bitmap_write_address),
@@ -272,6 +273,7 @@ module wdu #(
   ) u_regs (
     .pclk                (pclk),
     .preset              (preset),
+    .scan_en             (scan_en),
     .apb_psel            (apb_psel),
     .apb_penable         (apb_penable),
     .apb_pwrite          (apb_pwrite),

@@ -1,6 +1,7 @@
 module wdu_buffers (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
 
   input  logic         bitmap_write,
   input  logic         bitmap_write_buffer,
@@ -52,6 +53,7 @@ module wdu_buffers (
   // buffer 0
   wdu_sram_256x64 u_bitmap0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bitmap_enable[0]),
     .write      (bitmap_write_select[0]),
     .address    (bitmap_address[0]),
@@ -61,6 +63,7 @@ module wdu_buffers (
 
   wdu_sram_256x128 u_value_lo0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (value_enable[0]),
     .write      (value_write_select[0]),
     .address    (value_address[0]),
@@ -70,6 +73,7 @@ module wdu_buffers (
 
   wdu_sram_256x128 u_value_hi0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (value_enable[0]),
     .write      (value_write_select[0]),
     .address    (value_address[0]),
@@ -80,6 +84,7 @@ module wdu_buffers (
   // buffer 1
   wdu_sram_256x64 u_bitmap1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bitmap_enable[1]),
     .write      (bitmap_write_select[1]),
     .address    (bitmap_address[1]),
@@ -89,6 +94,7 @@ module wdu_buffers (
 
   wdu_sram_256x128 u_value_lo1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (value_enable[1]),
     .write      (value_write_select[1]),
     .address    (value_address[1]),
@@ -98,6 +104,7 @@ module wdu_buffers (
 
   wdu_sram_256x128 u_value_hi1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (value_enable[1]),
     .write      (value_write_select[1]),
     .address    (value_address[1]),

@@ -3,6 +3,7 @@ module wdu_regs #(
 ) (
   input  logic        pclk,
   input  logic        preset,
+  input  logic        scan_en,
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -75,10 +76,23 @@ module wdu_regs #(
   assign clear_read_error = write_status & apb_pwdata[1];
   assign clear_release_error = write_status & apb_pwdata[2];
 
-  always_ff @(posedge pclk) begin
+  logic write_control;
+  logic control_clk;
+
+  assign write_control = write_access & (register_index == 3'd1);
+
+  wdu_clock_gate u_control_gate (
+    .clk         (pclk),
+    .enable      (write_control),
+    .reset       (preset),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     if (preset)
       control_enable <= 1'b0;
-    else if (write_access & (register_index == 3'd1))
+    else
       control_enable <= apb_pwdata[0];
   end
 
@@ -174,10 +188,20 @@ module wdu_regs #(
       control_request <= 1'b0;
   end
 
-  // held data has no reset and changes only as a request is raised
-  always_ff @(posedge pclk) begin
-    if (control_launch)
-      control_send <= control_enable;
+  // held data has no reset and changes only as a request is raised, so its
+  // gate has no reset term and stays shut while presetn is asserted
+  logic send_clk;
+
+  wdu_clock_gate u_send_gate (
+    .clk         (pclk),
+    .enable      (control_launch),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (send_clk)
+  );
+
+  always_ff @(posedge send_clk) begin
+    control_send <= control_enable;
   end
 
   // control crossing, clk side
@@ -310,11 +334,21 @@ module wdu_regs #(
   assign status_accept = status_capture & status_idle_seen;
 
   // the first accepted snapshot after presetn only primes the previous counts
-  always_ff @(posedge pclk) begin
+  logic copy_clk;
+
+  wdu_clock_gate u_copy_gate (
+    .clk         (pclk),
+    .enable      (status_accept),
+    .reset       (preset),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
     if (preset) begin
       status_primed <= 1'b0;
       status_copy <= '0;
-    end else if (status_accept) begin
+    end else begin
       status_primed <= 1'b1;
       status_copy <= status_held;
     end

@@ -128,6 +128,7 @@ module wdu_tile_store (
 
   wdu_sram_64x256 u_tile0_lo (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (macro_enable[0]),
     .write      (write_select[0]),
     .address    (macro_address[0]),
@@ -137,6 +138,7 @@ module wdu_tile_store (
 
   wdu_sram_64x256 u_tile0_hi (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (macro_enable[0]),
     .write      (write_select[0]),
     .address    (macro_address[0]),
@@ -146,6 +148,7 @@ module wdu_tile_store (
 
   wdu_sram_64x256 u_tile1_lo (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (macro_enable[1]),
     .write      (write_select[1]),
     .address    (macro_address[1]),
@@ -155,6 +158,7 @@ module wdu_tile_store (
 
   wdu_sram_64x256 u_tile1_hi (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (macro_enable[1]),
     .write      (write_select[1]),
     .address    (macro_address[1]),
