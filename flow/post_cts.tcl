@@ -47,33 +47,39 @@ proc mean_arrival {insts} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-# a buffer at the clock pin of a macro, fed from the given net. It starts at a middle size, and its size is
-# chosen last.
-proc macro_buffer {inst net} {
+# the gate at the clock pin of a macro, moved next to that pin, and a buffer ahead of it fed from the given
+# net. Left where global placement put it, the gate stands 13 um or more away, behind the soft blockages around
+# the macro columns, and the 25 fF pin then misses the 60 ps slew limit. The buffer starts at a middle size, and
+# its size is chosen last.
+proc macro_gate {inst net} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
+  set gate [[[$pin getNet] getFirstOutput] getInst]
+  $gate setLocation [expr {round($pin_x + $dbu)}] [expr {round($pin_y)}]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $net
   set name [lindex [split [$inst getName] .] 1]
-  $pin connect $net
-  insert_buffer -load_pins [get_pins [$inst getName]/clk] -buffer_cell BUFx8_ASAP7_75t_L \
-    -location [list [expr {$pin_x / double($dbu) + 1.0}] [expr {$pin_y / double($dbu)}]] \
+  insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell BUFx8_ASAP7_75t_L \
+    -location [list [expr {$pin_x / double($dbu) + 2.0}] [expr {$pin_y / double($dbu)}]] \
     -buffer_name ${name}_clock_buffer -net_name ${name}_clock
-  return [[[$pin getNet] getFirstOutput] getInst]
+  return [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
 }
 
-# each macro gets a buffer at its clock pin so that it is clocked macro_lead ahead of the registers, which
-# covers the macros' 50 ps hold time without hold buffers
+# each macro is clocked macro_lead ahead of the registers, its gate's delay included, which covers the macros'
+# 50 ps hold time without hold buffers
 set macro_lead 60.0
 set taps [tree_nets [[$block findBTerm clk] getNet]]
 set macro_buffers {}
 source flow/macro_columns.tcl
 
-# a branch for a group of macros: a buffer at each clock pin and one driver at the given place, fed from net
+# a branch for a group of macros: the gate and its buffer at each clock pin and one driver at the given place,
+# fed from net
 proc macro_branch {insts net x y name} {
   set loads {}
   set buffers {}
   foreach inst $insts {
-    set buffer [macro_buffer $inst $net]
+    set buffer [macro_gate $inst $net]
     lappend buffers $inst $buffer
     lappend loads [get_pins [$buffer getName]/A]
   }
@@ -159,7 +165,17 @@ set tile_y [middle_y $tiles]
 set tile_buffers [macro_branch $tiles $root_net $tile_x $tile_y tile_macro]
 set tile_driver [driver_of [lindex $tile_buffers 1]]
 set macro_buffers [concat $macro_buffers $tile_buffers]
-set latest_tap [expr {[register_mean] - $macro_lead - 30.0}]
+
+# the tap must also lead by the gates' own delay
+estimate_parasitics -placement
+set gate_delay 0.0
+foreach {inst buffer} $macro_buffers {
+  set gate_delay [expr {$gate_delay + [get_property [get_pins [$inst getName]/clk] arrival_max_rise] \
+    - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+}
+set gate_delay [expr {$gate_delay / ([llength $macro_buffers] / 2)}]
+puts [format "cts: macro gates and their buffers take %.1f ps to the macro" $gate_delay]
+set latest_tap [expr {[register_mean] - $macro_lead - $gate_delay - 30.0}]
 set candidates {}
 foreach tap $taps {
   lassign $tap net arrival x y
@@ -189,12 +205,12 @@ delay_branch $west $west_driver $west_x $west_y west_macro $macro_lead
 delay_branch $tiles $tile_driver $tile_x $tile_y tile_macro $macro_lead
 
 # each buffer loads the net that the others of its branch share, so the sizes of all buffers are chosen
-# twice. Buffers under x4 leave the macro clock pins over the 60 ps slew limit once routed.
+# twice
 foreach pass {1 2} {
   set target [expr {[register_mean] - $macro_lead}]
   foreach {inst buffer} $macro_buffers {
     set best ""
-    foreach size {4 5 6f 8 10 12} {
+    foreach size {2 3 4 5 6f 8 10 12} {
       set master BUFx${size}_ASAP7_75t_L
       $buffer swapMaster [[ord::get_db] findMaster $master]
       estimate_parasitics -placement
@@ -209,6 +225,8 @@ foreach pass {1 2} {
 }
 foreach {inst buffer} $macro_buffers {
   set_dont_touch [get_cells [$buffer getName]]
+  set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+  set_dont_touch [get_cells [$gate getName]]
 }
 
 estimate_parasitics -placement

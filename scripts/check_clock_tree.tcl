@@ -88,6 +88,32 @@ foreach clock [all_clocks] {
     }
   }
 
+  # each macro clock pin is driven by a gate of its own, at least ICGx5 for the pin's slew limit, whose
+  # enable is not tied off. A pin hung on the tree directly would bypass the gate and change no function.
+  foreach macro [lsort -index 0 $macros] {
+    set inst [$block findInst [lindex $macro 0]]
+    set pin_net [[$inst findITerm clk] getNet]
+    set driver [$pin_net getFirstOutput]
+    set gate ""
+    if {$driver ne "NULL"} {
+      set gate [$driver getInst]
+    }
+    if {$gate eq "" || ![regexp {^ICGx([0-9]+)} [[$gate getMaster] getName] -> size]} {
+      fail "macro [$inst getName] has no clock gate at its clock pin"
+      continue
+    }
+    set enable_driver [[[$gate findITerm ENA] getNet] getFirstOutput]
+    if {$size < 5} {
+      fail "macro [$inst getName] is clocked by [[$gate getMaster] getName], under ICGx5"
+    } elseif {[llength [$pin_net getITerms]] != 2 || [llength [$pin_net getBTerms]]} {
+      fail "the clock net of macro [$inst getName] has other pins than its gate"
+    } elseif {$enable_driver eq "NULL" || [string match TIE* [[[$enable_driver getInst] getMaster] getName]]} {
+      fail "the gate of macro [$inst getName] has its enable tied"
+    } else {
+      puts "  macro [$inst getName]: clocked by [$gate getName] ([[$gate getMaster] getName])"
+    }
+  }
+
   # tree cells, which are LVT like the flops
   set nets [list [[$block findBTerm $port] getNet]]
   set cells 0
