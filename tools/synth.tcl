@@ -38,7 +38,7 @@ if {$style eq "units"} {
   exit
 }
 
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 write_netlist $out_dir/$top.v
 
 report_cell_usage > $out_dir/cells.rpt
