@@ -113,6 +113,12 @@ if {$::clock_tree_built} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK"} continue
     set line [$inst getName]
+    set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    foreach {corner side} {slow max fast min} {
+      set path [lindex [find_timing_paths -to [get_pins [$gate getName]/ENA] -path_delay $side -corner $corner] 0]
+      append line [format " %s %s %.1f ps" [expr {$side eq "max" ? "enable setup" : "enable hold"}] $corner \
+        [get_property $path slack]]
+    }
     foreach corner {slow fast} {
       with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins [$inst getName]/clk]}
       regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late
