@@ -8,7 +8,7 @@ gds = "build/wdu/final.gds"
 
 
 # release 1.1 against release 1.0's layout: fewer placed cells and less cell area (40,223 cells, 5,813.7 um2),
-# no more power at the workload (80.98 mW), setup at least 25 ps at SS and hold met at FF
+# setup at least 25 ps at SS and hold met at FF
 [[goal]]
 figure = "placed_cells"
 max = 40222
@@ -17,9 +17,15 @@ max = 40222
 figure = "cell_area_um2"
 max = 5813.7
 
+# release 1.3: the macros clocked only in the cycles that access them (release 1.2: 80.49 mW at 1.1 GHz,
+# 80.84 mW after the ECO, of which the macros 68.1 mW)
 [[goal]]
 figure = "power_mw"
-max = 80.98
+max = 69.0
+
+[[goal]]
+figure = "macro_power_mw"
+max = 57.0
 
 [[goal]]
 figure = "setup_slack_ns"

@@ -52,6 +52,16 @@ min = 0.0
 figure = "hold_slack_ns"
 min = 0.0
 
+# release 1.3: the macros clocked only in the cycles that access them (release 1.2: 81.90 mW, 82.27 mW after
+# the ECO, of which the macros 69.0 mW)
+[[goal]]
+figure = "power_mw"
+max = 70.5
+
+[[goal]]
+figure = "macro_power_mw"
+max = 58.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wdu_func.sdc"]
