@@ -83,10 +83,13 @@ set reset_inputs [get_ports {rst_n presetn}]
 set_input_delay {*}$clk_ports 0 [get_ports rst_n]
 set_input_delay {*}$pclk_ports 0 [get_ports presetn]
 # rst_n and presetn are asserted asynchronously and enter the reset synchronizers (in shift mode they reach
-# the registers directly), so their paths into registers are bounded to one clk period. The zero input delays
-# above only give the timer a start point for this bound. Paths to outputs keep the port budgets instead:
-# synthesis may build the test-mode reset select with a redundant term, which case analysis on scan_mode does
-# not cut, and one clk period less the 5 ns APB output delay is no bound.
-set_max_delay -from $reset_inputs -to [all_registers -data_pins] -ignore_clock_latency $clk_period
+# the registers directly), so their paths are bounded to one clk period. The zero input delays above only
+# give the timer a start point for this bound.
+set_max_delay -from $reset_inputs -ignore_clock_latency $clk_period
+# presetn also reaches apb_pready through the reset select of the pclk synchronizer: directly in shift mode,
+# and in functional mode through a redundant term that synthesis may keep in that select, which case analysis
+# on scan_mode does not cut. That path gets the budget of every APB output, one pclk period less the APB
+# output delay, in place of one clk period less 5 ns, which no path could meet.
+set_max_delay -from [get_ports presetn] -to $apb_outputs -ignore_clock_latency $pclk_period
 # asynchronous inputs have no hold relation to either clock
 set_false_path -hold -from $reset_inputs
