@@ -61,6 +61,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after the floorplan"
 
+# macro clocks against accesses, and scan shifts that must neither clock nor write a macro; monitors bound
+# into each macro model and into the top judge the macro pins. Verilator stops at the first $error unless given an error limit,
+# and the run then ends on its verdict line.
+[[extra_bench]]
+top = "wdu_macro_clock_tb"
+files = ["model/wdu_model.sv", "tb/wdu_macro_monitor.sv", "tb/wdu_macro_clock_tb.sv"]
+plusargs = ["+test=idle +seed=1 +verilator+error+limit+10000", "+test=shift +seed=2 +verilator+error+limit+10000",
+  "+test=registers +seed=3 +verilator+error+limit+10000", "+test=shift +seed=4 +verilator+error+limit+10000"]
+
 [power]
 workload = "test=workload,seed=1"
 
