@@ -1,7 +1,7 @@
 SIMULATE = poppy sim --threads 3 --build-threads 3
 CHECK_LAYOUT_SHELL = $(OPENROAD_EXE) -no_init -threads 3 -exit
 
-.PHONY: xcheck scan-flush
+.PHONY: xcheck scan-flush macro-clocks
 
 # the rtl from unknown, then from three random two-state starts
 XCHECK_DIR = build/checks/xcheck
@@ -33,6 +33,27 @@ scan-flush:
 	  grep -E '^chain [0-9]+:|^SCAN FLUSH' $(SCAN_DIR)/flush.log || tail -5 $(SCAN_DIR)/flush.log; \
 	  grep -q '^SCAN FLUSH PASS' $(SCAN_DIR)/flush.log || exit 1; \
 	  exit $$status
+
+# clock edges of each macro against its access cycles in the workload run, counted by the monitors that are bound
+# into each macro model
+MACRO_CLOCK_DIR = build/checks$(GRADE_SUFFIX)/macro_clocks
+MACRO_CLOCK_PERIOD_NS = $(if $(GRADE),0.8,0.909)
+MACRO_CLOCK_FILES = model/wdu_model.sv tb/wdu_tb.sv tb/wdu_macro_monitor.sv $(RTL_FILES) $(MODEL_FILES)
+
+macro-clocks:
+	@mkdir -p $(MACRO_CLOCK_DIR)
+	@$(SIMULATE) --top wdu_tb $(MACRO_CLOCK_FILES) +test=workload +seed=1 +macro_clock_report \
+	  +period_ns=$(MACRO_CLOCK_PERIOD_NS) > $(MACRO_CLOCK_DIR)/workload.log 2>&1; \
+	  status=$$?; \
+	  grep '^MACRO ' $(MACRO_CLOCK_DIR)/workload.log; \
+	  if [ $$status -ne 0 ] || [ "$$(grep '^BENCH' $(MACRO_CLOCK_DIR)/workload.log | tail -n 1)" != "BENCH PASS" ] \
+	    || grep -q "BENCH FAIL" $(MACRO_CLOCK_DIR)/workload.log; then \
+	    tail -5 $(MACRO_CLOCK_DIR)/workload.log; echo "macro-clocks: FAIL the workload run did not pass"; exit 1; \
+	  fi; \
+	  if [ "$$(grep '^MACRO ' $(MACRO_CLOCK_DIR)/workload.log | sort -u | grep -c ' idle_edges 0$$')" != 10 ]; then \
+	    echo "macro-clocks: FAIL not every one of the ten macros reported, or one had idle edges"; exit 1; \
+	  fi; \
+	  echo "macro-clocks: passed"
 
 # the checks never become the default goal
 .DEFAULT_GOAL :=
