@@ -135,6 +135,7 @@ signoff-grade: final
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory targets TARGETS_DEF=$(FINAL_DEF) TARGETS_DB=$(ROUTED_DB) || status=1; \
 	$(MAKE) --no-print-directory clock-targets || status=1; \
+	$(MAKE) --no-print-directory macro-clocks || status=1; \
 	$(MAKE) --no-print-directory vt-mix || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
