@@ -111,7 +111,11 @@ module wdu #(
     .reset_out  (reset)
   );
 
-  wdu_reset_sync u_rst_sync_pclk (
+  // the pclk select fans out to every register of the register block and to
+  // apb_pready, so its form is fixed (see wdu_reset_sync)
+  wdu_reset_sync #(
+    .CELL_SELECT (1'b1)
+  ) u_rst_sync_pclk (
     .clk        (pclk),
     .reset_in_n (presetn),
     .scan_mode  (scan_mode),
