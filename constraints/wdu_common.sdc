@@ -86,10 +86,11 @@ set_input_delay {*}$pclk_ports 0 [get_ports presetn]
 # the registers directly), so their paths are bounded to one clk period. The zero input delays above only
 # give the timer a start point for this bound.
 set_max_delay -from $reset_inputs -ignore_clock_latency $clk_period
-# presetn also reaches apb_pready through the reset select of the pclk synchronizer: directly in shift mode,
-# and in functional mode through a redundant term that synthesis may keep in that select, which case analysis
-# on scan_mode does not cut. That path gets the budget of every APB output, one pclk period less the APB
-# output delay, in place of one clk period less 5 ns, which no path could meet.
+# presetn also reaches the APB outputs through the test-mode select of the pclk reset synchronizer, directly in shift
+# mode. In functional mode that select is a library cell whose presetn input case analysis on scan_mode cuts, but
+# synthesis does not carry the case value through an instantiated cell, and took the path as one clk period less the
+# 5 ns APB output delay, which no path could meet. The path gets the budget of every APB output instead, one pclk
+# period less the APB output delay.
 set_max_delay -from [get_ports presetn] -to $apb_outputs -ignore_clock_latency $pclk_period
 # asynchronous inputs have no hold relation to either clock
 set_false_path -hold -from $reset_inputs
