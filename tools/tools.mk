@@ -28,6 +28,8 @@ EQCHECK_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p
 EQCHECK_BUDGET = 1800
 EQCHECK_BOXES = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
   $(foreach ram,fakeram_256x64 fakeram_256x128 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(ram).lib)
+# library cells that the RTL instantiates and that no box view holds are read as logic from their models
+EQCHECK_CELL_MODELS = models/cells/AO22x2_ASAP7_75t_L.sv
 .PHONY: equivalence
 equivalence: $(PLACED_NETLIST)
 	@for file in $(RTL_FILES); do \
@@ -36,7 +38,7 @@ equivalence: $(PLACED_NETLIST)
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	$(SYNTHESIS) ref --threads 8 --top $(DESIGN) -G VQ_DEPTH=$(VQ_DEPTH) --remove-port $(SCAN_OUTPUTS) $(foreach lib,$(EQCHECK_BOXES),--lib $(lib)) \
-	  --findings $(EQCHECK_DIR)/findings.txt -o $(EQCHECK_DIR)/in/ref.v $(RTL_COPY_FILES) > $(EQCHECK_DIR)/ref.log 2>&1
+	  --findings $(EQCHECK_DIR)/findings.txt -o $(EQCHECK_DIR)/in/ref.v $(foreach model,$(EQCHECK_CELL_MODELS),-v $(model)) $(RTL_COPY_FILES) > $(EQCHECK_DIR)/ref.log 2>&1
 	$(PYTHON) scripts/drop_ports.py $(PLACED_NETLIST) $(SCAN_OUTPUTS) > $(EQCHECK_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
 	printf '%s\n' \
