@@ -185,3 +185,59 @@ the specification by a reviewer who had no part in it.
      - minor
      - Counts and a maximum contact pitch to be given in ``doc/integration.rst`` (open).
      -
+
+Macro clock gating
+------------------
+
+The change that clocks each macro only in the cycles that access it (``doc/spec.rst``, Memories and Clock tree) was
+reviewed once before design work, from the requirements, the plan and the design as built, by working cases through
+ordinary operation, resets, scan, the ECO and the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MG-1
+     - An ``ICGx2`` in the wrapper drives a 25 fF macro clock pin with about 99 ps of rise slew at TT, over the 60 ps
+       limit on all ten pins. Placed by global placement, the gate would also stand 13 um or more away, behind the
+       soft blockages around the macro columns.
+     - serious
+     - Macro gates are ``ICGx5`` and are placed at the macro's clock pin by the clock script.
+     - R27 clocks and electrical in both grades; layout report clock-pin slew; ``make clock-targets`` gate size
+   * - MG-2
+     - The clock script took every macro clock pin off the tree before it was built and hung it on the macro branch
+       afterwards. Unchanged, it would bypass the new gates, and neither the testbench nor equivalence would notice.
+     - serious
+     - The script takes the gate's clock pin off the tree instead, and a check of the routed layout shows each macro
+       pin driven by its own gate.
+     - ``make clock-targets`` on each routed layout, seen to fail on a layout with one gate bypassed (R25); R27 power
+       by macro
+   * - MG-3
+     - The enable budget was given as about 620 ps at 800 ps. The gate's clock is early by the lead plus its own delay,
+       and its setup is about 54 ps, which leaves about 550 to 585 ps.
+     - moderate
+     - Budget restated with ``ICGx5``: about 585 ps at 800 ps and 695 ps at 909 ps.
+     - R27 slack in both grades; enable slack of every macro gate in the layout report, listed in the R27 record
+   * - MG-4
+     - The register block's copy of ``CTRL`` and its status snapshot are ``clk`` registers that load on one-cycle
+       ``clk`` pulses. Behind ``pclk`` gates they would catch a pulse about once in eleven, and ``enable`` would change
+       on ``pclk`` without a synchronizer. A reset term on the gate of ``control_send`` would clock that unreset
+       register during ``presetn``.
+     - moderate
+     - Only ``pclk`` registers (``CTRL``, ``control_send``, ``status_copy``) are gated, and the gate of
+       ``control_send`` has no reset term.
+     - ``test=resets``, ``test=reset_sweep``, ``test=reset_phase`` and ``test=regs``; macro clock bench
+       ``test=registers``; R27 crossings
+   * - MG-5
+     - The saving was estimated from about half of the cycles accessed. Counted through the workload (1,024 accesses
+       per macro in about 4,000 cycles), the macros are accessed in about a quarter of their cycles, and the estimate
+       also counted the macros' 1.3 mW of leakage as clock energy.
+     - moderate
+     - Estimate restated as 15 to 20 mW at 1.1 GHz.
+     - R27 power by class and by macro, before and after, in both grades; macro clock edges against accesses in the
+       workload

@@ -96,6 +96,12 @@ whole block. Signals use M1 to M7 only. The block's own static drop limit is 2% 
 pins held at the nominal supply, and the drop of the cluster grid above the pins adds to that figure. The README
 gives the measured drop.
 
+At the workload at SS the block draws 60.41 mW at 1.1 GHz and 61.21 mW at 1.25 GHz, and the ECO layouts that are
+handed off 60.77 and 61.58 mW, about 96 and 98 mA from the 0.63 V supply (run R27). The macros take 48.3 mW of it, of which
+40 mW is the fixed figure of the specification for the ten instances; their clocks run only in the cycles that
+access them. The figures of the next paragraph are those of the sizing case, with every macro clocked in every
+cycle, which draws more.
+
 The pins are taken as ideal, so the current that runs along an M9 strap between two of the cluster's contacts is the
 cluster's share. The strap over the tile column carries the most, 27 mA of the block's 128 mA on ``VDD``, and up to
 166 uA per um of its length (run R8). An M9 strap of 1.6 um has 0.25 ohm/um, so with contacts P um apart the drop
@@ -118,8 +124,8 @@ and files and to the updated kit's rules, whose views are the released ones. ``m
 first and builds the ECO where it is missing, so a clean checkout gets every view from the one command. The frozen layout is handed off by setting them to its own files. Every view is a make target of its own, so a second run rebuilds
 only what its inputs changed. The checks below run on every build and leave their figures in
 ``build/handoff/check.txt``, which is written only when all of them pass. The figures below are those of the ECO
-layouts of run R22, whose databases and DEF files are identical to those of run R23. The whole set took 34 s for
-the 1.1 GHz grade, one four-thread session at a time.
+layouts of run R27. The whole set took 33 s for the 1.1 GHz grade and 35 s for the 1.25 GHz grade, one four-thread
+session at a time.
 ``make handoff GRADE=1g25`` writes the views of the 1.25 GHz grade's ECO layout into ``build/handoff_1g25/`` in the
 same way, and its figures are given beside the 1.1 GHz ones.
 
@@ -156,8 +162,8 @@ same way, and its figures are given beside the 1.1 GHz ones.
      - The port-budget procedures, replaced by their results
 
 The GDS is checked against the DEF that sign-off reads. It must have the single top cell ``wdu``, the DEF's outline
-(183.384 x 214.920 um) and, master by master, the DEF's placed cells (120,188 of 176 masters at 1.1 GHz, 121,469
-of 242 at 1.25 GHz). The DEF must in turn
+(183.384 x 214.920 um) and, master by master, the DEF's placed cells (121,076 of 170 masters at 1.1 GHz, 121,317
+of 246 at 1.25 GHz). The DEF must in turn
 have the database's instance count and die area.
 
 The abstract has the full outline, the 1,992 signal pins (904 shapes on M4 at the west and east edges, 544 each on M5
@@ -172,7 +178,7 @@ The timing models are written from the functional constraints as ``write_sdc`` g
 ``set_driving_cell`` lines, because ``write_timing_model`` counts an input's driving cell into every arc, the clock
 port's included. The constraints' derates (5% for on-chip variation, 10% on the macros) are in force. They enter the
 setup and hold checks and the minimum periods, so the cluster must not derate these again. At SS the first entry of
-the ``dma_valid`` setup check is -1.2 ps and that of its hold check 149.6 ps (-34.8 ps and 169.8 ps at 1.25 GHz). Each corner is written in a session that has
+the ``dma_valid`` setup check is 3.7 ps and that of its hold check 147.6 ps (-34.1 ps and 158.1 ps at 1.25 GHz). Each corner is written in a session that has
 loaded only that corner's libraries. A model written from an earlier layout with both SS and FF loaded took the SS
 minimum period of ``clk`` at FF (890.4 ps for 484.1 ps), though its clock-to-output arcs were right. Each model contains the following.
 
@@ -207,45 +213,45 @@ estimates.
      - ``clk`` minimum period
      - ``pclk`` minimum period
    * - SS, 1.1 GHz
-     - 219.5 ps
-     - 641.4 ps
-     - 863.1 ps (estimate)
-     - 972.6 ps (estimate)
+     - 294.8 ps
+     - 716.2 ps
+     - 868.0 ps (estimate)
+     - 948.9 ps (estimate)
    * - TT, 1.1 GHz
-     - 154.6 ps
-     - 438.0 ps
-     - 623.2 ps
-     - 669.0 ps
+     - 209.7 ps
+     - 492.0 ps
+     - 622.2 ps
+     - 646.3 ps
    * - FF, 1.1 GHz
-     - 117.3 ps
-     - 331.8 ps
-     - 490.2 ps (estimate)
-     - 499.0 ps (estimate)
+     - 162.0 ps
+     - 363.6 ps
+     - 485.0 ps (estimate)
+     - 476.7 ps (estimate)
    * - SS, 1.25 GHz
-     - 265.1 ps
-     - 856.5 ps
-     - 784.7 ps (estimate)
-     - 1079.1 ps (estimate)
+     - 243.1 ps
+     - 746.0 ps
+     - 789.8 ps (estimate)
+     - 1020.5 ps (estimate)
    * - TT, 1.25 GHz
-     - 186.8 ps
-     - 584.2 ps
-     - 572.6 ps
-     - 742.9 ps
+     - 171.4 ps
+     - 508.8 ps
+     - 570.4 ps
+     - 693.8 ps
    * - FF, 1.25 GHz
-     - 142.3 ps
-     - 430.5 ps
-     - 456.6 ps (estimate)
-     - 553.3 ps (estimate)
+     - 130.3 ps
+     - 372.8 ps
+     - 449.6 ps (estimate)
+     - 508.3 ps (estimate)
 
 The check reads the three models back with ``read_liberty``. Their pins must equal the database's ports, and each of
 the four figures above must grow from FF to TT to SS, which the mixed-corner model above fails.
 
 The netlist is the database written without its CORE SPACER and CORE WELLTAP cells, that is fill, decap and taps.
-It holds 32,633 instances at 1.1 GHz and 33,858 at 1.25 GHz, the 10 macros and the tie cells included, and must name the same cells as
+It holds 32,994 instances at 1.1 GHz and 33,887 at 1.25 GHz, the 10 macros and the tie cells included, and must name the same cells as
 ``HANDOFF_NETLIST``. It has no supply connections and serves simulation and timing.
 
 The kit's extraction rules hold a single model, so the three SPEF files carry the same values. They are named by
-corner so that a cluster reads each with ``read_spef -corner``. Each holds 35,356 nets (36,574 at 1.25 GHz) with their coupling
+corner so that a cluster reads each with ``read_spef -corner``. Each holds 35,716 nets (36,599 at 1.25 GHz) with their coupling
 capacitances, which is every signal net that has wires or a port. Nets that end on a single cell pin have no wires
 and are left out. The check counts the nets of each file against the database and fails on any net of two or
 more pins without wires.

@@ -182,6 +182,57 @@ clocked, so a scan shift neither reads nor writes a macro, whatever the shifted 
 in about a quarter of the cycles of the workload, and each idle cycle saves the 1.345 pJ that the macro's Liberty
 charges for each clock edge.
 
+Power budget
+~~~~~~~~~~~~
+
+Power by class at the workload at SS, as sign-off reports it for the frozen blocks of run R27 (``make signoff`` of
+commit ``5e52070``), against release 1.2 (run R23), whose macros were clocked in every cycle. The macro figures
+hold the 40 mW that the specification fixes for the ten instances (2, 4 and 5 mW each) and the Liberty power of the
+macros. The goals are those of the sign-off configurations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (mW)
+     - 1.1 GHz, R23
+     - 1.1 GHz, R27
+     - 1.25 GHz, R23
+     - 1.25 GHz, R27
+   * - Macros
+     - 68.13
+     - 48.31
+     - 68.99
+     - 48.31
+   * - Sequential
+     - 5.31
+     - 5.24
+     - 5.46
+     - 5.43
+   * - Combinational
+     - 5.61
+     - 5.56
+     - 6.05
+     - 6.11
+   * - Clock tree
+     - 1.44
+     - 1.30
+     - 1.41
+     - 1.35
+   * - Total
+     - 80.49
+     - 60.41
+     - 81.90
+     - 61.21
+   * - Goal, total and macros
+     -
+     - at most 69.0 and 57.0
+     -
+     - at most 70.5 and 58.0
+
+Each macro's Liberty part fell from 2.80 to 2.82 mW to 0.82 to 0.84 mW at 1.1 GHz, and from 2.89 to 2.91 mW to the
+same 0.82 to 0.84 mW at 1.25 GHz, about 1.98 and 2.07 mW per macro. What is left of it is the access energy and the
+leakage. The ECO layouts draw 60.77 mW (1.1 GHz) and 61.58 mW (1.25 GHz).
+
 Clocks, modes and resets
 ------------------------
 
@@ -208,6 +259,16 @@ window of the logic that samples it. All other registers use the synchronized re
 scan flop has an asynchronous clear. ``wdu_clock_gate`` ORs the synchronized reset into its enable, so that a reset
 also reaches registers whose gate is closed. In test mode the synchronizers are bypassed and the reset ports act
 directly.
+
+The test-mode select of the ``presetn`` synchronizer is a library cell, an ``AO22x2_ASAP7_75t_L`` instantiated in
+``wdu_reset_sync`` (parameter ``CELL_SELECT``), with ``scan_mode`` and the inverted ``presetn`` on one pair of inputs.
+Written as a multiplexer, it was mapped with its consensus term, ``(~scan_mode | ~presetn) & (scan_mode | x) &
+(~presetn | x)``, whose third term case analysis on ``scan_mode`` does not cut. ``presetn`` then reached every register
+of the register block and ``apb_pready`` in the functional mode, an unsynchronized crossing by structure though not by
+function. The ``rst_n`` select is still written as a multiplexer: its mapping has no such term, which sign-off's
+crossing check shows on each layout. Synthesis does not carry the case value of ``scan_mode`` through the
+instantiated cell, so ``presetn`` to the APB outputs has a bound of its own, one ``pclk`` period, with its reason in
+``constraints/wdu_common.sdc``.
 
 The control set (``CTRL.ENABLE``) crosses from ``pclk`` to ``clk`` by a four-phase request and acknowledge handshake
 that repeats without end. Each round sends the current value again, so either side recovers from a reset of the
@@ -319,7 +380,9 @@ Currents
 ~~~~~~~~
 
 Sign-off charges each macro its Liberty power plus the figure of the specification, and the logic its power in the
-workload run (run R6). The macros draw 85% of the current, each through its own M4 rails, so the grid over the macros
+workload run (run R6). The grid is sized for the macros clocked in every cycle, as in R6. With the macro clocks
+gated the Liberty part of each macro falls from about 2.8 mW to about 0.8 mW, so the table below is the sizing case
+and the drop is smaller. The macros draw 85% of the current, each through its own M4 rails, so the grid over the macros
 is sized first. The bitmap macro has the highest current per area, but the tile macro has the highest current and the
 longest M5 run past its last stack, and gives the larger drop.
 
@@ -487,8 +550,36 @@ Clock tree
 ``clk`` enters at the middle of the west edge. Flops and clock buffers are LVT. The macros' clock pins are taken
 from a branch about 60 ps ahead of the registers, which covers their 50 ps hold time without hold buffers and adds
 that time to the read paths. Registers on port paths at all four edges must lie within 5% of the period of the mean
-arrival (45 ps at 909 ps, 40 ps at 800 ps), and clock-pin slew at TT stays under 60 ps. Because the macros are clocked early, every port path
-starts or ends at a flop, never at a macro pin.
+arrival (45 ps at 909 ps, 40 ps at 800 ps), and clock-pin slew at TT stays under 60 ps. Because the macros are
+clocked early, every port path starts or ends at a flop, never at a macro pin.
+
+Macro branch
+~~~~~~~~~~~~
+
+Each macro is clocked through its own gate (see Memories), which drives the 25 fF macro clock pin directly. The gate
+is an ``ICGx5_ASAP7_75t_L``, because an ``ICGx2`` gives about 99 ps of rise slew into that load at TT and the
+``ICGx5`` about 44 ps. Before the tree is built, the clock script takes the gates' clock pins off the clock net, so
+that the tree builder balances the registers alone, and leaves each macro pin on its gate. Taking the macro pin off
+instead would hang it on the tree directly and bypass the gate, with no change of function. Once the tree is built,
+each gate is moved to 1 um east of its macro's clock pin, since placement leaves it 13 um or more away behind the
+soft blockages of the macro columns, and a buffer 1 um further east feeds it.
+
+The two buffer columns hang on a branch of their own from the root buffer, with its driver at their middle, and the
+tile column on a branch from the tree tap near the column that is early enough. Delay buffers ahead of each branch
+driver bring the branch to its target, and the buffer at each gate is sized from ``BUFx2`` to ``BUFx12`` to bring
+each macro to it. The target is the lead at the macro pin, 60 ps ahead of the register mean at SS, with the gate's
+own delay included. At SS the gate takes about 63 ps from its clock pin to the macro pin and its buffer about 27 ps
+more, so a gate's clock pin is reached about 120 ps ahead of the register mean. ``make clock-targets`` checks the routed layout: every
+lead lies within 50 to 70 ps, and every macro clock pin is driven by its own gate of at least ``ICGx5``, with an
+enable that is not tied.
+
+The gate's enable is timed by the gate's setup against its own clock pin, which is early by the lead and the gate's
+delay. With a setup of about 54 ps, 30 ps of uncertainty and OCV on both branches, a register-launched enable has
+about 695 ps at 909 ps and about 585 ps at 800 ps. Every enable is launched by a register (the ingress write stage,
+the fetch issue, the tile store's access and row registers) and passes two or three gates of steering and the
+``scan_en`` term. In R27's routed layouts the enables keep 129.7 to 279.9 ps of setup slack at 909 ps and 135.8 to
+225.5 ps at 800 ps (``make layout-report STAGE=6_final``, its ``macro`` lines), so no select is computed a cycle
+early.
 
 Clock gates (``ICGx*_ASAP7_75t_L``, test enable on ``scan_en``) gate the value queue entries, the realign and
 expansion registers, the ingress beat register and the tile read-port output register. The beat register's gate is

@@ -234,3 +234,23 @@ Overflow is global-route overflow in tracks. A record of each run that decided s
      - 0
      - 183.4 x 214.9
      - ``r24_clock_spread_and_margin``
+   * - R25
+     - gated macros and register block, both grades to GDS, several builds; sign-off slack, clocks, electrical and
+       power groups of the last
+     - +46.0, +4.2 at 1.25 GHz (flow report)
+     - 0
+     - +7.9, +5.7 at 1.25 GHz (flow report)
+     - not read
+     - not read
+     - 183.4 x 214.9
+     - ``r25_macro_clock_gating``
+   * - R26
+     - both grades to GDS and ECO, whole sign-off of the 1.1 GHz block and ECO, failed on crossings; stopped in the
+       1.25 GHz sign-off
+     - +45.4
+     - 0
+     - +7.6
+     - not read
+     - 0
+     - 183.4 x 214.9
+     - ``r26_reset_select_crossing``
