@@ -254,3 +254,12 @@ Overflow is global-route overflow in tracks. A record of each run that decided s
      - 0
      - 183.4 x 214.9
      - ``r26_reset_select_crossing``
+   * - R27
+     - both grades to GDS and ECO, whole sign-off of four configurations with record
+     - +53.6, +11.1 at 1.25 GHz
+     - 0
+     - +6.9, +7.2 at 1.25 GHz
+     - 34 tracks, 36 at 1.25 GHz
+     - 0
+     - 183.4 x 214.9
+     - ``r27_release_1_3``

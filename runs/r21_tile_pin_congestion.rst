@@ -1,5 +1,5 @@
 R21 and R22: overflow at the tile pins
-=====================================
+======================================
 
 After R20 the global router ended with 96 tracks of overflow in the 1.1 GHz grade and 79 in the 1.25 GHz grade,
 against the target of 76. R21 is eleven builds of both grades to global route, each changing the floorplan or the

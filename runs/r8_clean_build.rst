@@ -1,5 +1,5 @@
 R8: first clean build after the grid change, and the tile branch overshoot
-=========================================================================
+==========================================================================
 
 R8 is a whole ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder, on commit ``0bf9dda``. The frozen
 block passed every class but ``record``, which failed only because the pending row for the two missing latency

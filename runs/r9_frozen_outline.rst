@@ -1,5 +1,5 @@
 R9: the frozen outline, and a port buffer lost in repair
-=======================================================
+========================================================
 
 R9 is a whole ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder, on commit ``007739c``. It is the
 first build with the outline held at the frozen 183.384 x 214.920 um (``FROZEN_DIE_AREA``) and with the sized macro
