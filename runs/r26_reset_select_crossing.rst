@@ -38,12 +38,9 @@ the check takes on its reason alone. The design was mended instead. The select o
 now an ``AO22x2_ASAP7_75t_L`` instantiated in ``wdu_reset_sync`` (parameter ``CELL_SELECT``, set only for ``pclk``),
 ``(scan_mode & ~presetn) | (~scan_mode & ~stage2_q)``. The ``rst_n`` select stays a multiplexer, whose mapping had no
 such term and passed the check. R25 had tried such a cell once and dropped it for a worse netlist (see its record).
-With the cell in the ``pclk`` synchronizer alone, synthesis timed ``presetn`` through it to the APB outputs and took it as the latest path::
-
-   Note: [FLOW-040] 25858 cells, 7249 of them registers, area 17018.1; the clock of 909 ps is missed by 107 ps, ...
-   Note: [FLOW-046] the latest path runs from presetn to apb_prdata[15]; ...
-
-Synthesis does not carry the case value of ``scan_mode`` through an instantiated cell, and a ``set_disable_timing``
+With the cell in the ``pclk`` synchronizer alone, synthesis timed ``presetn`` through it to the APB outputs, took
+that as its latest path, and missed its own estimate of the 909 ps clock by 107 ps, against 50 ps for the netlist of
+``917cc3c``. Synthesis does not carry the case value of ``scan_mode`` through an instantiated cell, and a ``set_disable_timing``
 of the cell's ``A2`` arc did not change its estimate. With the bound of one ``pclk`` period from ``presetn`` to the
 APB outputs kept in the constraints, the estimate missed by 59 ps, on ``u_rst_sync_clk.stage2_q`` to
 ``dma_ready``. The locked bench (17 runs), the x-check from four starts and ``make macro-clocks`` passed on the new
