@@ -218,7 +218,7 @@ ordinary operation, resets, scan, the ECO and the budgets.
      - ``make clock-targets`` on each routed layout, seen to fail on a layout with one gate bypassed (R25); R27 power
        by macro
    * - MG-3
-     - The enable budget was given as about 620 ps at 800 ps. The gate's clock is early by the lead plus its own delay,
+     - The enable budget was given as about 620 ps at 800 ps. The gate's clock is early by the macro clock lead plus its own delay,
        and its setup is about 54 ps, which leaves about 550 to 585 ps.
      - moderate
      - Budget restated with ``ICGx5``: about 585 ps at 800 ps and 695 ps at 909 ps.

@@ -567,13 +567,13 @@ soft blockages of the macro columns, and a buffer 1 um further east feeds it.
 The two buffer columns hang on a branch of their own from the root buffer, with its driver at their middle, and the
 tile column on a branch from the tree tap near the column that is early enough. Delay buffers ahead of each branch
 driver bring the branch to its target, and the buffer at each gate is sized from ``BUFx2`` to ``BUFx12`` to bring
-each macro to it. The target is the lead at the macro pin, 60 ps ahead of the register mean at SS, with the gate's
+each macro to it. The target is the macro clock lead at the pin, 60 ps ahead of the register mean at SS, with the gate's
 own delay included. At SS the gate takes about 63 ps from its clock pin to the macro pin and its buffer about 27 ps
 more, so a gate's clock pin is reached about 120 ps ahead of the register mean. ``make clock-targets`` checks the routed layout: every
 lead lies within 50 to 70 ps, and every macro clock pin is driven by its own gate of at least ``ICGx5``, with an
 enable that is not tied.
 
-The gate's enable is timed by the gate's setup against its own clock pin, which is early by the lead and the gate's
+The gate's enable is timed by the gate's setup against its own clock pin, which is early by the macro clock lead and the gate's
 delay. With a setup of about 54 ps, 30 ps of uncertainty and OCV on both branches, a register-launched enable has
 about 695 ps at 909 ps and about 585 ps at 800 ps. Every enable is launched by a register (the ingress write stage,
 the fetch issue, the tile store's access and row registers) and passes two or three gates of steering and the

@@ -12,7 +12,7 @@ Macro lead
 ----------
 
 The clock script first moved each gate to its macro's clock pin and hung it on the branch directly, choosing among
-``ICGx5``, ``ICGx5p33DC``, ``ICGx6p67DC`` and ``ICGx8DC`` per macro to trim the lead. The four sizes differ too little
+``ICGx5``, ``ICGx5p33DC``, ``ICGx6p67DC`` and ``ICGx8DC`` per macro to trim each macro's clock lead. The four sizes differ too little
 for that, and the northmost bitmap macro missed the window on the routed 1.1 GHz layout::
 
    macro u_buffers.u_bitmap0.u_macro: clock at 232.8 ps, 49.0 ps ahead of the register mean

@@ -199,7 +199,7 @@ layouts (``make layout-report STAGE=6_final``, its ``macro`` lines)::
      - 130.4, 207.3 ps
      - 117.8, 208.4 ps
 
-The lead in the layout report (49 to 57 ps) is read from the flow's own parasitics and is lower than that of
+The macro clock lead in the layout report (49 to 57 ps) is read from the flow's own parasitics and is lower than that of
 ``make clock-targets`` (54 to 68 ps), which reads the extracted SPEF; the window is judged on the latter.
 
 ECOs
