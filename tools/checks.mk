@@ -38,7 +38,7 @@ scan-flush:
 # into each macro model
 MACRO_CLOCK_DIR = build/checks$(GRADE_SUFFIX)/macro_clocks
 MACRO_CLOCK_PERIOD_NS = $(if $(GRADE),0.8,0.909)
-MACRO_CLOCK_FILES = model/wdu_model.sv tb/wdu_tb.sv tb/wdu_macro_monitor.sv $(RTL_FILES) $(MODEL_FILES)
+MACRO_CLOCK_FILES = $(SIM_FILES) tb/wdu_macro_monitor.sv
 
 macro-clocks:
 	@mkdir -p $(MACRO_CLOCK_DIR)
