@@ -15,6 +15,7 @@
     "rtl/wdu_realign.sv",
     "rtl/wdu_expand.sv",
     "rtl/wdu_tile_store.sv",
+    "rtl/wdu_revision.sv",
     "rtl/wdu_regs.sv",
     "rtl/wdu_act_pipe.sv",
     "rtl/wdu.sv"

@@ -26,7 +26,8 @@ module wdu_regs #(
   output logic        control_valid
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'h5744_0001;
+  localparam logic [15:0] DEVICE = 16'h5744;
+  localparam logic [15:0] REVISION = 16'h0001;
 
   typedef struct packed {
     logic        restarted;
@@ -129,12 +130,21 @@ module wdu_regs #(
 
   assign unused_bits = ^{apb_paddr[1:0], apb_pwdata[31:3], status_copy.restarted};
 
+  // revision field, from tie cells beside the read mux
+  logic [15:0] revision;
+
+  wdu_revision #(
+    .REVISION (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
+
   // read mux
   logic [31:0] read_data;
 
   always_comb begin
     case (register_index)
-      3'd0: read_data = IDENTIFIER;
+      3'd0: read_data = {DEVICE, revision};
       3'd1: read_data = {31'd0, control_enable};
       3'd2: read_data = {22'd0, status_copy.enabled, status_copy.busy, status_copy.tile_ready,
                          status_copy.buffer_full, 1'b0, release_error, read_error, fill_error};
