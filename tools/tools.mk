@@ -29,7 +29,7 @@ EQCHECK_BUDGET = 1800
 EQCHECK_BOXES = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
   $(foreach ram,fakeram_256x64 fakeram_256x128 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(ram).lib)
 # library cells that the RTL instantiates and that no box view holds are read as logic from their models
-EQCHECK_CELL_MODELS = models/cells/AO22x2_ASAP7_75t_L.sv
+EQCHECK_CELL_MODELS = $(addprefix models/cells/,AO22x2_ASAP7_75t_L.sv TIEHIx1_ASAP7_75t_L.sv TIELOx1_ASAP7_75t_L.sv)
 .PHONY: equivalence
 equivalence: $(PLACED_NETLIST)
 	@for file in $(RTL_FILES); do \
