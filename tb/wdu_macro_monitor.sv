@@ -72,7 +72,10 @@ module wdu_macro_top_watch (
 
   initial wdu_macro_monitor_pkg::tops++;
 
-  always_comb wdu_macro_monitor_pkg::scan_en = scan_en;
+  // copied at time 0 as well, because in a random-start run of Verilator the copy kept its random value until
+  // scan_en first changed
+  initial wdu_macro_monitor_pkg::scan_en = scan_en;
+  always @(scan_en) wdu_macro_monitor_pkg::scan_en = scan_en;
 
   // the ports are inputs of the bench, which never changes them at a rising edge of clk
   always @(posedge clk) begin
