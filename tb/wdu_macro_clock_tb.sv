@@ -140,6 +140,10 @@ module wdu_macro_clock_tb;
     $display("[%s] %0d clk cycles, %0d beats accepted, %0d tiles ready, %0d reads checked, %0d macro clock edges, %0d errors",
              test_name, cyc, beats_accepted, tiles_ready_count, reads_checked,
              wdu_macro_monitor_pkg::total_edges(), errors);
+    if (wdu_macro_monitor_pkg::send_monitors != 0)
+      $display("[%s] control_send changed %0d times at a launch or in a shift, held against CTRL at %0d pclk edges with the request raised, %0d waiting for the acknowledge, %0d in reset",
+               test_name, wdu_macro_monitor_pkg::send_changes, wdu_macro_monitor_pkg::held_raised,
+               wdu_macro_monitor_pkg::held_waiting, wdu_macro_monitor_pkg::held_reset);
     // the clocks stop and the run ends, so that the verdict is the last line
     if (errors == 0) $display("BENCH PASS");
     else             $display("BENCH FAIL");
@@ -797,6 +801,8 @@ module wdu_macro_clock_tb;
           mon_id[m] = i;
       if (mon_id[m] < 0) fail({"no macro monitor on ", MACRO_NAMES[m], ".u_macro"});
     end
+    if (wdu_macro_monitor_pkg::send_monitors > 1)
+      fail($sformatf("%0d control_send monitors bound, 1 expected", wdu_macro_monitor_pkg::send_monitors));
   endtask
 
   function automatic mon_snap_t snap();
@@ -1411,6 +1417,12 @@ module wdu_macro_clock_tb;
     check_status(2'b00, 1'b0, " at the end");
     check_counts(" at the end");
     expect_clean_totals("registers");
+
+    // CTRL written in both halves of a round, while control_send had to hold
+    if (wdu_macro_monitor_pkg::send_monitors != 0 &&
+        (wdu_macro_monitor_pkg::held_raised == 0 || wdu_macro_monitor_pkg::held_waiting == 0))
+      fail($sformatf("CTRL differed from control_send at %0d edges with the request raised and %0d waiting for the acknowledge, so its hold went unjudged",
+                     wdu_macro_monitor_pkg::held_raised, wdu_macro_monitor_pkg::held_waiting));
   endtask
 
 

@@ -32,6 +32,13 @@ package wdu_macro_monitor_pkg;
   longint unsigned shift_pins[MAX_MACROS];      // free clk edges with scan_en 1 and ce_in at 1
   longint unsigned shift_write_pins[MAX_MACROS]; // free clk edges with scan_en 1, ce_in at 0 and we_in at 1
 
+  // control_send of the register block
+  int unsigned     send_monitors = 0;    // monitors bound into wdu_regs
+  longint unsigned send_changes = 0;    // changes of control_send at a launch or in a shift
+  longint unsigned held_raised = 0;     // pclk edges with CTRL not yet sent and control_request raised
+  longint unsigned held_waiting = 0;    // the same, with the request down and control_ack still seen high
+  longint unsigned held_reset = 0;      // the same, with preset asserted
+
   function automatic int add_macro(string name);
     int id = macros;
     if (id >= MAX_MACROS) return -1;
@@ -237,7 +244,135 @@ module wdu_macro_monitor (
 
 endmodule
 
-// Only the top and the macro models keep their names when the design is flattened, so the binds go there.
+// control_send may change only at a rising edge of pclk whose send gate was opened by a launch (preset, the
+// request and the synchronized acknowledge all low) or by scan_en. It has no reset, so changes are judged from the
+// first pclk edge that finds preset asserted, which also clears the request and the acknowledge synchronizer.
+module wdu_control_send_monitor (
+  input logic pclk,
+  input logic preset,
+  input logic scan_en,
+  input logic control_enable,
+  input logic control_request,
+  input logic control_ack_synced,
+  input logic control_send
+);
+
+  string       name;
+  bit          armed = 1'b0;
+  realtime     armed_time = -1.0;
+
+  // preset and scan_en as they were before the current time step. Both follow bench inputs (preset through its
+  // test-mode select), which may change in the time step of a pclk edge.
+  logic        preset_value;
+  logic        preset_start;
+  realtime     preset_time = -1.0;
+  logic        scan_value;
+  logic        scan_start;
+  realtime     scan_time = -1.0;
+
+  // the last rising edge of pclk, with the registers of the crossing as they were before it
+  realtime     edge_time = -1.0;
+  bit          edge_open = 1'b0;
+  logic        edge_preset;
+  logic        edge_request;
+  logic        edge_ack;
+  logic        edge_enable;
+  logic        send_value;
+
+  initial begin
+    name = $sformatf("%m");
+    wdu_macro_monitor_pkg::send_monitors++;
+  end
+
+  function automatic void fail(string msg);
+    wdu_macro_monitor_pkg::errors++;
+    $error("CONTROL SEND FAIL %s at %0t: %s", name, $realtime, msg);
+  endfunction
+
+  function automatic bit gate_open(logic reset, logic test, logic request, logic ack);
+    return test === 1'b1 || (reset === 1'b0 && request === 1'b0 && ack === 1'b0);
+  endfunction
+
+  function automatic logic preset_before();
+    return ($realtime == preset_time) ? preset_start : preset;
+  endfunction
+
+  function automatic logic scan_before();
+    return ($realtime == scan_time) ? scan_start : scan_en;
+  endfunction
+
+  // the gate counts as open if either order of an input change and the edge would open it
+  always @(preset) begin
+    if ($realtime != preset_time) begin
+      preset_start = preset_value;
+      preset_time  = $realtime;
+    end
+    preset_value = preset;
+    if ($realtime == edge_time && gate_open(preset, scan_en, edge_request, edge_ack)) edge_open = 1'b1;
+  end
+
+  always @(scan_en) begin
+    if ($realtime != scan_time) begin
+      scan_start = scan_value;
+      scan_time  = $realtime;
+    end
+    scan_value = scan_en;
+    if ($realtime == edge_time && gate_open(preset, scan_en, edge_request, edge_ack)) edge_open = 1'b1;
+  end
+
+  // pclk: the crossing's registers still hold their values from before the edge
+  always @(posedge pclk) begin
+    if (pclk === 1'b1) begin
+      edge_time    = $realtime;
+      edge_preset  = preset_before();
+      edge_request = control_request;
+      edge_ack     = control_ack_synced;
+      edge_enable  = control_enable;
+      edge_open    = gate_open(edge_preset, scan_before(), edge_request, edge_ack) ||
+                     gate_open(preset, scan_en, edge_request, edge_ack);
+      if (armed && !edge_open && control_enable !== control_send) begin
+        if (edge_preset === 1'b1)       wdu_macro_monitor_pkg::held_reset++;
+        else if (edge_request === 1'b1) wdu_macro_monitor_pkg::held_raised++;
+        else                            wdu_macro_monitor_pkg::held_waiting++;
+      end
+      if (!armed && edge_preset === 1'b1) begin
+        armed = 1'b1;
+        armed_time = $realtime;
+      end
+    end
+  end
+
+  function automatic string round_phase();
+    if (edge_preset === 1'b1) return "with preset asserted";
+    if (edge_request === 1'b1) return "while control_request is raised";
+    if (edge_ack === 1'b1) return "while control_request waits for control_ack to fall";
+    return $sformatf("with preset %b, control_request %b and control_ack_synced %b", edge_preset, edge_request, edge_ack);
+  endfunction
+
+  always @(control_send) begin
+    if (armed && $realtime > armed_time && control_send !== send_value) begin
+      if ($realtime != edge_time)
+        fail($sformatf("control_send changed from %b to %b between pclk edges", send_value, control_send));
+      else if (!edge_open)
+        fail($sformatf("control_send changed from %b to %b at a pclk edge without a launch, %s (CTRL %b)",
+                       send_value, control_send, round_phase(), edge_enable));
+      else
+        wdu_macro_monitor_pkg::send_changes++;
+    end
+    send_value = control_send;
+  end
+
+  final begin
+    if ($test$plusargs("macro_clock_report"))
+      $display("CONTROL SEND %m changes %0d held_raised %0d held_waiting %0d held_reset %0d",
+               wdu_macro_monitor_pkg::send_changes, wdu_macro_monitor_pkg::held_raised,
+               wdu_macro_monitor_pkg::held_waiting, wdu_macro_monitor_pkg::held_reset);
+  end
+
+endmodule
+
+// Only the top and the macro models keep their names when the design is flattened, so their binds hold for both
+// forms. The monitor of control_send needs the names inside wdu_regs and is left out of a flattened design.
 bind wdu wdu_macro_top_watch u_macro_top_watch (
   .clk       (clk),
   .rst_n     (rst_n),
@@ -261,4 +396,14 @@ bind fakeram7_64x256 wdu_macro_monitor u_macro_monitor (
   .clk   (clk),
   .ce_in (ce_in),
   .we_in (we_in)
+);
+
+bind wdu_regs wdu_control_send_monitor u_control_send_monitor (
+  .pclk               (pclk),
+  .preset             (preset),
+  .scan_en            (scan_en),
+  .control_enable     (control_enable),
+  .control_request    (control_request),
+  .control_ack_synced (control_ack_synced),
+  .control_send       (control_send)
 );
