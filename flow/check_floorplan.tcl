@@ -202,6 +202,9 @@ if {$stage eq "place"} {
         }
         break
       }
+      if {[string match spare_* [$object getName]]} {
+        fail "chain $chain holds the spare [$object getName]"
+      }
       incr length
       lappend domains [clock_port [[$object findITerm CLK] getNet]]
       set net [[$object findITerm QN] getNet]
@@ -215,7 +218,14 @@ if {$stage eq "place"} {
     incr stitched $length
   }
   set scan_flops 0
+  set spare_flops 0
   foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        incr spare_flops
+      }
+      continue
+    }
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       incr scan_flops
       if {[string match *.stage1_q* [$inst getName]] || [string match u_rst_sync_* [$inst getName]]} {
@@ -226,6 +236,7 @@ if {$stage eq "place"} {
   if {$stitched != $scan_flops} {
     fail "$stitched of $scan_flops scan flops are in the chains"
   }
+  puts "scan flops: $scan_flops in 16 chains, spare flops: $spare_flops outside them"
 }
 
 if {$failures} {

@@ -23,7 +23,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 export CORE_UTILIZATION = 48
 export FROZEN_DIE_AREA = 183.384 214.920
 export CORE_MARGIN = 2
-export PRE_FLOORPLAN_TCL = flow/outline.tcl
+export PRE_FLOORPLAN_TCL = flow/pre_floorplan.tcl
 export FOOTPRINT_TCL = flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 2
@@ -35,6 +35,7 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/spares.tcl
 # a density below the default leaves the router room beside the macro pin edges
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1

@@ -353,6 +353,7 @@ set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
 repair_timing_helper -hold
 set_dont_use $delay_cells
+source flow/spare_flops.tcl
 estimate_parasitics -placement
 detailed_placement
 check_placement -verbose

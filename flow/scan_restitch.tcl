@@ -163,7 +163,7 @@ foreach tail $tails {
 set groups [dict create]
 foreach inst [$block getInsts] {
   set si [$inst findITerm SI]
-  if {$si eq "NULL"} continue
+  if {$si eq "NULL" || [string match spare_* [$inst getName]]} continue
   $si disconnect
   dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
 }

@@ -65,6 +65,7 @@ set clk_flops {}
 set pclk_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   lassign [$inst getLocation] x y
   set domain [clock_port [[$inst findITerm CLK] getNet]]
   if {$domain eq "clk"} {
