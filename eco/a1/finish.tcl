@@ -1,0 +1,25 @@
+set_thread_count $::env(A1_THREADS)
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef $::env(A1_CELL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(A1_DEF)
+
+# opens, dead ends and rings of the spliced wiring
+set faults [check_wiring]
+puts "a1: $faults wiring faults"
+if {$faults} {
+  error "a1: the spliced wiring has $faults faults"
+}
+
+write_db $::env(A1_RESULTS)/6_final.odb
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(A1_RESULTS)/6_final.v

@@ -1,0 +1,57 @@
+# revision A1 as a metal-only patch of the grade's tapeout database, the kit-update ECO layout: the patch list
+# reconnects spares, only the nets that it touches are routed, on M2 to M5, and their wiring is spliced into the
+# tapeout DEF. Cells, fill and every other wire stay those of the tapeout.
+METAL_DIR = build/metal$(GRADE_SUFFIX)
+METAL_SCRATCH = $(METAL_DIR)/scratch
+METAL_RESULTS = $(METAL_DIR)/results/asap7/$(DESIGN)/metal
+METAL_START = $(ECO_DIR)/final.def
+METAL_PATCH = eco/a1/patch_$(CONFIG).tcl
+METAL_THREADS = 4
+METAL_LEFS = $(ECO_CELL_LEFS) $(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef)
+METAL_ENV = A1_THREADS=$(METAL_THREADS) A1_CELL_LEFS='$(METAL_LEFS)'
+
+.PHONY: metal-layout metal-report metal-signoff
+
+$(METAL_SCRATCH)/routed.def: $(METAL_START) $(METAL_PATCH) eco/a1/metal.tcl
+	rm -rf $(METAL_SCRATCH)
+	mkdir -p $(METAL_SCRATCH)
+	$(METAL_ENV) A1_START_DEF=$(METAL_START) A1_PATCH=$(METAL_PATCH) A1_SCRATCH=$(METAL_SCRATCH) \
+	  $(LAYOUT_SHELL) eco/a1/metal.tcl > $(METAL_SCRATCH)/metal.log 2>&1 || (tail -20 $(METAL_SCRATCH)/metal.log; false)
+	grep '^a1:' $(METAL_SCRATCH)/metal.log
+
+$(METAL_RESULTS)/6_final.def: $(METAL_SCRATCH)/routed.def eco/a1/splice.py
+	mkdir -p $(METAL_RESULTS)
+	$(PYTHON) eco/a1/splice.py --start $(METAL_START) --routed $< --touched $(METAL_SCRATCH)/touched.txt \
+	  --branches $(METAL_SCRATCH)/branches.txt -o $@
+
+$(METAL_RESULTS)/6_final.odb: $(METAL_RESULTS)/6_final.def eco/a1/finish.tcl
+	$(METAL_ENV) A1_DEF=$< A1_RESULTS=$(METAL_RESULTS) $(LAYOUT_SHELL) eco/a1/finish.tcl \
+	  > $(METAL_RESULTS)/6_finish.log 2>&1 || (tail -20 $(METAL_RESULTS)/6_finish.log; false)
+	grep '^a1:' $(METAL_RESULTS)/6_finish.log
+
+# the GDS as the ECO merges it
+METAL_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(METAL_DIR) FLOW_VARIANT=metal ASAP7_USE_VT='LVT RVT SLVT'
+$(METAL_DIR)/final.def $(METAL_DIR)/final.gds &: $(METAL_RESULTS)/6_final.odb
+	mkdir -p $(METAL_DIR)/logs/asap7/$(DESIGN)/metal
+	$(METAL_FLOW) do-gds
+	cp $(METAL_RESULTS)/6_final.def $(METAL_DIR)/final.def
+	cp $(METAL_RESULTS)/6_final.gds $(METAL_DIR)/final.gds
+
+metal-layout: $(METAL_DIR)/final.def $(METAL_DIR)/final.gds
+
+# the patched layout with the updated views, as the ECO's is timed
+METAL_AFTER = $(METAL_DIR)/after
+$(eval $(call eco_timing,$(METAL_AFTER),$(METAL_RESULTS)/6_final.odb))
+
+# spares used, nets touched with their layers, wire added, and the slack through every patched cell, setup at
+# SS and hold at FF
+metal-report: $(METAL_AFTER)/wdu.spef
+	@status=0; \
+	for corner in SS FF; do \
+	  $(ECO_ENV) ECO_CORNERS=$$corner A1_DB=$(METAL_RESULTS)/6_final.odb A1_SCRATCH=$(METAL_SCRATCH) \
+	    A1_SPEF=$(METAL_AFTER)/wdu.spef $(LAYOUT_SHELL) eco/a1/report.tcl > $(METAL_DIR)/patch_report_$$corner.txt 2>&1 \
+	    || status=1; \
+	  grep -E '^(wire|slack|FAIL|patch)' $(METAL_DIR)/patch_report_$$corner.txt || tail -5 $(METAL_DIR)/patch_report_$$corner.txt; \
+	done; \
+	exit $$status
