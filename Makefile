@@ -91,9 +91,18 @@ timing:
 early: $(PLACED_DEF)
 	signoff run signoff/$(CONFIG).toml --early $(PLACED_DEF) --out build/signoff/$(CONFIG).early -j 8
 
+# A1's sources with the bench's runs as sign-off builds them, its saturation bench on A1 and on A0, where it
+# must fail, and the control_send monitor against the gate held open
+.PHONY: a1-checks
+a1-checks: a1-src
+	signoff run signoff/$(DESIGN)_a1.toml --only design,bench --out build/signoff/$(DESIGN)_a1.bench -j 8
+	$(MAKE) --no-print-directory saturation
+	$(MAKE) --no-print-directory saturation-a0
+	$(MAKE) --no-print-directory fault-control-send
+
 # the test command, which stops at the first step that fails. The faster grade is placed and given the early
 # sign-off too.
-CI_STEPS = signoff-bench synth floorplan place check-floorplan equivalence early $(addprefix placed-,$(GRADES))
+CI_STEPS = signoff-bench a1-checks synth floorplan place check-floorplan equivalence early $(addprefix placed-,$(GRADES))
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -116,6 +125,7 @@ SIGNOFF_GRADES = $(if $(filter command line,$(origin GRADE)),$(or $(GRADE),main)
 FINAL_NETLIST = $(RESULTS)/6_final.v
 .PHONY: signoff signoff-grade $(addprefix layouts-,main $(GRADES))
 signoff:
+	-$(MAKE) --no-print-directory a1-synth
 	-$(MAKE) --no-print-directory -j 2 $(addprefix layouts-,$(SIGNOFF_GRADES))
 	@status=0; \
 	for grade in $(SIGNOFF_GRADES); do \
@@ -127,6 +137,7 @@ signoff:
 $(addprefix layouts-,main $(GRADES)): layouts-%:
 	$(MAKE) --no-print-directory -j 1 final GRADE=$(*:main=)
 	$(MAKE) --no-print-directory -j 1 eco-layout GRADE=$(*:main=)
+	$(MAKE) --no-print-directory -j 1 metal-layout GRADE=$(*:main=)
 
 signoff-grade: final
 	@status=0; \
@@ -137,7 +148,10 @@ signoff-grade: final
 	$(MAKE) --no-print-directory clock-targets || status=1; \
 	$(MAKE) --no-print-directory macro-clocks || status=1; \
 	$(MAKE) --no-print-directory vt-mix || status=1; \
+	$(MAKE) --no-print-directory spare-report || status=1; \
+	$(MAKE) --no-print-directory spare-report-fault || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory metal-signoff || status=1; \
 	exit $$status
 
 clean:

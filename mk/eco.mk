@@ -122,4 +122,6 @@ eco-signoff: eco
 	  CHECK_DIR=$(ECO_DIR)/checks || status=1; \
 	$(MAKE) --no-print-directory vt-mix VT_MIX_DEF=$(ECO_DIR)/final.def VT_MIX_POWER=build/signoff/$(CONFIG)_eco/power/instances.tsv \
 	  CHECK_DIR=$(ECO_DIR)/checks || status=1; \
+	$(MAKE) --no-print-directory spare-report SPARE_DB=$(ECO_RESULTS)/6_final.odb SPARE_TABLE=$(ECO_DIR)/spares.txt \
+	  SPARE_LOG=$(ECO_DIR)/spares.log || status=1; \
 	exit $$status

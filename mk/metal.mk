@@ -55,3 +55,23 @@ metal-report: $(METAL_AFTER)/wdu.spef
 	  grep -E '^(wire|slack|FAIL|patch)' $(METAL_DIR)/patch_report_$$corner.txt || tail -5 $(METAL_DIR)/patch_report_$$corner.txt; \
 	done; \
 	exit $$status
+
+# the whole sign-off of revision A1, then the project's own checks on it
+metal-signoff: metal-layout
+	@status=0; \
+	signoff run signoff/$(CONFIG)_a1.toml -j 10 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory metal-report || status=1; \
+	$(MAKE) --no-print-directory spare-report SPARE_DB=$(METAL_RESULTS)/6_final.odb SPARE_TABLE=$(METAL_DIR)/spares.txt \
+	  SPARE_LOG=$(METAL_DIR)/spares.log || status=1; \
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(METAL_RESULTS)/6_final.v SCAN_DIR=$(METAL_DIR)/checks/scan \
+	  || status=1; \
+	$(MAKE) --no-print-directory saturation || status=1; \
+	$(MAKE) --no-print-directory saturation-netlist SATURATION_NETLIST=$(METAL_RESULTS)/6_final.v \
+	  SATURATION_DIR=$(METAL_DIR)/checks/saturation || status=1; \
+	$(MAKE) --no-print-directory targets TARGETS_DEF=$(METAL_DIR)/final.def TARGETS_DB=$(METAL_RESULTS)/6_final.odb \
+	  || status=1; \
+	$(MAKE) --no-print-directory clock-targets ROUTED_DB=$(METAL_RESULTS)/6_final.odb ROUTED_SPEF=$(METAL_AFTER)/wdu.spef \
+	  CHECK_DIR=$(METAL_DIR)/checks || status=1; \
+	$(MAKE) --no-print-directory vt-mix VT_MIX_DEF=$(METAL_DIR)/final.def \
+	  VT_MIX_POWER=build/signoff/$(CONFIG)_a1/power/instances.tsv CHECK_DIR=$(METAL_DIR)/checks || status=1; \
+	exit $$status

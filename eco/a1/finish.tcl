@@ -13,6 +13,21 @@ if {$faults} {
   error "a1: the spliced wiring has $faults faults"
 }
 
+# a DEF carries no dont_touch, so the spares, used ones too, and their tie nets get it again
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match spare_* [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+puts "a1: $kept spares kept from repair"
+
 write_db $::env(A1_RESULTS)/6_final.odb
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
