@@ -75,3 +75,10 @@ metal-signoff: metal-layout
 	$(MAKE) --no-print-directory vt-mix VT_MIX_DEF=$(METAL_DIR)/final.def \
 	  VT_MIX_POWER=build/signoff/$(CONFIG)_a1/power/instances.tsv CHECK_DIR=$(METAL_DIR)/checks || status=1; \
 	exit $$status
+
+# A1's hand-off views, from the patched layout
+.PHONY: handoff-a1
+handoff-a1:
+	$(MAKE) --no-print-directory handoff HANDOFF_DB=$(METAL_RESULTS)/6_final.odb HANDOFF_DEF=$(METAL_DIR)/final.def \
+	  HANDOFF_GDS=$(METAL_DIR)/final.gds HANDOFF_NETLIST=$(METAL_RESULTS)/6_final.v \
+	  HANDOFF_DIR=build/handoff_a1$(GRADE_SUFFIX)
