@@ -1,7 +1,8 @@
 # places of the spare groups: a grid over the rows, anchored inside the westmost and eastmost, southmost and
-# northmost rows and divided evenly at no more than spare_pitch, with the places that fall on a macro dropped.
-# The first and last lines then fall in the pin channel of the western column and in the strips along the
-# east, south and north edges.
+# northmost rows and divided evenly at no more than spare_pitch. A place that misses the rows moves to the
+# nearest free one within a quarter pitch, and one deep in a macro is dropped. The first and last lines then
+# fall in the pin channel of the western column and in the strips along the east, south and north edges. The
+# spare report measures the pitch as placed.
 source flow/spare_mix.tcl
 set ::spare_pitch 30.0
 set ::spare_inset 6.0
@@ -93,7 +94,7 @@ proc spare_grid {} {
       set y [expr {$y_min + round(($y - $y_min) / $row_height) * $row_height}]
       set place [spare_nearest_free $rows $x $y $spare_width $row_height]
       if {$place eq ""} continue
-      lappend places [list [format "spare_%02d_%02d" $column $level] {*}$place]
+      lappend places [list [format "%s%02d_%02d" $::spare_prefix $column $level] {*}$place]
     }
   }
   return $places
