@@ -7,11 +7,7 @@ foreach lef $::env(A1_CELL_LEFS) {
 read_def $::env(A1_DEF)
 
 # opens, dead ends and rings of the spliced wiring
-set faults [check_wiring]
-puts "a1: $faults wiring faults"
-if {$faults} {
-  error "a1: the spliced wiring has $faults faults"
-}
+source $::env(A1_WIRING_CHECK)
 
 # a DEF carries no dont_touch, so the spares, used ones too, and their tie nets get it again
 set kept 0
