@@ -74,6 +74,18 @@ for instance in top.each_inst():
     text.move(center.x - text.bbox().center().x, center.y - text.bbox().center().y)
     top.shapes(label_layer).insert(text)
 
+# spare groups, one square a group over its cells
+spare_layer = layout.layer(db.LayerInfo(1012, 0, "spare"))
+spare_boxes = {}
+for instance in top.each_inst():
+    match = re.match(r"(spare_\d+_\d+)_", str(instance.property(1)))
+    if match:
+        spare_boxes[match.group(1)] = spare_boxes.get(match.group(1), db.Box()) + instance.bbox()
+marker = int(2.2 / dbu)
+for box in spare_boxes.values():
+    center = box.center()
+    top.shapes(spare_layer).insert(db.Box(center.x - marker, center.y - marker, center.x + marker, center.y + marker))
+
 # pin directions
 directions = {}
 with open(def_path) as lines:
@@ -137,11 +149,13 @@ show(macro_layer, 0xd8d8d8, 0x202020, pattern=5, line_width=4)
 show(label_layer, 0x202020, 0x202020)
 show(straps["M8"], 0x9040a0, 0x9040a0, pattern=sparse)
 show(straps["M9"], 0x2a8a8a, 0x2a8a8a, pattern=sparse)
+show(spare_layer, 0x101010, 0x101010)
 show(input_layer, 0x1a8f3a, 0x1a8f3a)
 show(output_layer, 0xc02020, 0xc02020)
 
 # legend below the die
 entries = [(vt_layers[vt], f"{vt}VT CELL") for vt in ("R", "L", "SL") if vt in flavours]
+entries += [(spare_layer, "SPARE GROUP")] if spare_boxes else []
 entries += [(macro_layer, "MACRO"), (input_layer, "INPUT PIN"), (output_layer, "OUTPUT PIN"),
             (straps["M8"], "M8 STRAP"), (straps["M9"], "M9 STRAP")]
 swatch = int(2.4 / dbu)
