@@ -91,11 +91,12 @@ timing:
 early: $(PLACED_DEF)
 	signoff run signoff/$(CONFIG).toml --early $(PLACED_DEF) --out build/signoff/$(CONFIG).early -j 8
 
-# A1's sources with the bench's runs as sign-off builds them, its saturation bench on A1 and on A0, where it
-# must fail, and the control_send monitor against the gate held open
+# A1's sources with the bench's runs and the extra benches as sign-off builds them, the four-state run, its
+# saturation bench on A1 and on A0, where it must fail, and the control_send monitor against the gate held open
 .PHONY: a1-checks
-a1-checks: a1-src
-	signoff run signoff/$(DESIGN)_a1.toml --only design,bench --out build/signoff/$(DESIGN)_a1.bench -j 8
+a1-checks: a1-src eco-kit
+	signoff run signoff/$(DESIGN)_a1.toml --only design,bench,coverage --out build/signoff/$(DESIGN)_a1.bench -j 8
+	$(MAKE) --no-print-directory a1-xcheck
 	$(MAKE) --no-print-directory saturation
 	$(MAKE) --no-print-directory saturation-a0
 	$(MAKE) --no-print-directory fault-control-send

@@ -9,7 +9,7 @@ A1_INPUTS = $(sort $(wildcard rtl/* model/* tb/*))
 # the list as the sub-makes expand it, once the copies exist
 A1_RTL_LIST = $$(sort $$(wildcard $(A1_SRC)/rtl/*.sv))
 
-.PHONY: a1-src a1-synth a1-bench a1-clean a1-force
+.PHONY: a1-src a1-synth a1-bench a1-xcheck a1-clean a1-force
 
 a1-src: $(A1_SOURCES) design_a1.json
 
@@ -52,6 +52,12 @@ a1-synth: $(A1_NETLISTS)
 $(filter-out $(NETLIST),$(A1_NETLISTS)): build/%_a1/synth/$(DESIGN).v: $(A1_SOURCES) a1-force
 	env -u CLK_PERIOD_PS $(MAKE) --no-print-directory synth GRADE=$(patsubst _%,%,$(patsubst $(DESIGN)%,%,$*)) \
 	  BUILD=build/$*_a1 RTL_FILES='$(A1_RTL_LIST)'
+
+# the four-state run after reset on A1's RTL, with the x-check bench as patched for A1's ID
+A1_XCHECK_DIR = $(A1_DIR)/checks/xcheck
+a1-xcheck: $(A1_SOURCES)
+	$(MAKE) --no-print-directory xcheck XCHECK_DIR=$(A1_XCHECK_DIR) \
+	  XCHECK_FILES='$(A1_SRC)/tb/wdu_xcheck_tb.sv $(A1_RTL_LIST) $(MODEL_FILES)'
 
 # the locked bench's runs (SIM_RUNS) on A1's sources, by the bench target of tools/sim.mk in a folder of its own
 a1-bench: $(A1_SOURCES)

@@ -65,6 +65,7 @@ metal-signoff: metal-layout
 	  SPARE_LOG=$(METAL_DIR)/spares.log || status=1; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(METAL_RESULTS)/6_final.v SCAN_DIR=$(METAL_DIR)/checks/scan \
 	  || status=1; \
+	$(MAKE) --no-print-directory a1-xcheck || status=1; \
 	$(MAKE) --no-print-directory saturation || status=1; \
 	$(MAKE) --no-print-directory saturation-netlist SATURATION_NETLIST=$(METAL_RESULTS)/6_final.v \
 	  SATURATION_DIR=$(METAL_DIR)/checks/saturation || status=1; \

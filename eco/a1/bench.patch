@@ -34,3 +34,25 @@
      // a lone value beat is the shortest bad fill, three cycles each
      begin
        beat_t lone;
+--- a/tb/wdu_macro_clock_tb.sv
++++ b/tb/wdu_macro_clock_tb.sv
+@@ -12,7 +12,7 @@
+   localparam bit [11:0] A_ROWS        = 12'h018;
+   localparam bit [11:0] A_CONFIG      = 12'h01C;
+ 
+-  localparam bit [31:0] ID_VALUE     = 32'h5744_0001;
++  localparam bit [31:0] ID_VALUE     = 32'h5744_0002;
+   localparam bit [31:0] CONFIG_VALUE = 32'd8;
+ 
+   // macro instances
+--- a/tb/wdu_xcheck_tb.sv
++++ b/tb/wdu_xcheck_tb.sv
+@@ -257,7 +257,7 @@
+     tile_release = 2'b00;
+ 
+     apb_read(12'h000, data);
+-    if (data !== 32'h5744_0001) fail($sformatf("ID reads 0x%08h", data));
++    if (data !== 32'h5744_0002) fail($sformatf("ID reads 0x%08h", data));
+     apb_read(12'h008, data);
+     apb_read(12'h018, data);
+     repeat (8) @(posedge clk);
