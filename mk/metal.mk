@@ -24,8 +24,14 @@ $(METAL_RESULTS)/6_final.def: $(METAL_SCRATCH)/routed.def eco/a1/splice.py
 	$(PYTHON) eco/a1/splice.py --start $(METAL_START) --routed $< --touched $(METAL_SCRATCH)/touched.txt \
 	  --branches $(METAL_SCRATCH)/branches.txt -o $@
 
-$(METAL_RESULTS)/6_final.odb: $(METAL_RESULTS)/6_final.def eco/a1/finish.tcl $(WIRING_CHECK)
-	$(METAL_ENV) A1_DEF=$< A1_RESULTS=$(METAL_RESULTS) A1_WIRING_CHECK=$(WIRING_CHECK) $(LAYOUT_SHELL) eco/a1/finish.tcl \
+# the tapeout database's core area, which its DEF does not carry
+$(METAL_DIR)/core.txt: $(ECO_RESULTS)/6_final.odb eco/a1/core.tcl
+	mkdir -p $(@D)
+	A1_TAPEOUT_DB=$< A1_CORE=$@ $(LAYOUT_SHELL) eco/a1/core.tcl > $(METAL_DIR)/core.log 2>&1 || (tail -20 $(METAL_DIR)/core.log; false)
+
+$(METAL_RESULTS)/6_final.odb: $(METAL_RESULTS)/6_final.def $(METAL_DIR)/core.txt eco/a1/finish.tcl $(WIRING_CHECK)
+	$(METAL_ENV) A1_DEF=$< A1_RESULTS=$(METAL_RESULTS) A1_CORE=$(METAL_DIR)/core.txt A1_WIRING_CHECK=$(WIRING_CHECK) \
+	  $(LAYOUT_SHELL) eco/a1/finish.tcl \
 	  > $(METAL_RESULTS)/6_finish.log 2>&1 || (tail -20 $(METAL_RESULTS)/6_finish.log; false)
 	grep '^a1:' $(METAL_RESULTS)/6_finish.log
 

@@ -6,6 +6,13 @@ foreach lef $::env(A1_CELL_LEFS) {
 }
 read_def $::env(A1_DEF)
 
+# a DEF carries no core area, and the rows would give one short of the pin channel west of the first macro
+# column, so the tapeout database's is set again
+set core_file [open $::env(A1_CORE)]
+lassign [read -nonewline $core_file] x_min y_min x_max y_max
+close $core_file
+[ord::get_db_block] setCoreArea [odb::new_Rect $x_min $y_min $x_max $y_max]
+
 # opens, dead ends and rings of the spliced wiring
 source $::env(A1_WIRING_CHECK)
 
