@@ -241,3 +241,67 @@ ordinary operation, resets, scan, the ECO and the budgets.
      - Estimate restated as 15 to 20 mW at 1.1 GHz.
      - R27 power by class and by macro, before and after, in both grades; macro clock edges against accesses in the
        workload
+
+Spare cells and revision A1
+---------------------------
+
+The change that puts spare groups and revision ties into the base layers and makes revision A1 as a metal-only patch
+(specification, Spare cells and revisions) was reviewed once before design work, from the requirements, the plan
+and the tapeout databases of release 1.3, by working the patch, the clock tree, the scan chains and the saturation
+test through concrete cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ME-1
+     - A saturation detect taps the counter outputs, which also run to the register block, across the logic and in
+       part on M6. Its wiring removed and routed again, such a net loses its M6 shapes, and the held-layer item of
+       the frozen check fails.
+     - serious
+     - Taps are chosen on nets wired on M1 to M5 in the tapeout DEF. A net with upper-layer wiring keeps its A0
+       wiring as held wiring, and only its new branch is routed.
+     - R31 frozen check of A1 with M6 to M9 and V5 to V8 held, in both grades; the patch report's layers of each
+       touched net before and after
+   * - ME-2
+     - A ``dont_touch`` spare flop stops the clock tree builder whether or not its clock is tied, so neither grade's
+       A0 would reach a routed layout.
+     - serious
+     - Spare flops are placed after the tree is built and made ``dont_touch`` there.
+     - R31 A0 builds of both grades; ``make spare-report`` shows every group's flop after routing and after the
+       kit-update ECO
+   * - ME-3
+     - Driving the three counters to 0xFFFF through the ports takes about 200,000 cycles. The locked testbench already
+       has twelve runs near the 40 second limit, and gate-level simulation and mutants repeat every run.
+     - serious
+     - The A1 testbench patch changes expected values only. Saturation has a testbench of its own, run by sign-off as
+       an extra bench on A1's RTL and by ``make saturation-netlist`` on the patched netlist.
+     - ``wdu_saturation_tb`` in the A1 sign-off of both grades (R31); ``make saturation-a0``, which passes only when
+       that testbench fails on A0's RTL
+   * - ME-4
+     - The scan stitch collects every scan flop, and the chain count expects every one in a chain. A spare scan flop
+       with a tied clock stops the stitch, or fails the chain count that CI runs.
+     - serious
+     - Spares carry the prefix ``spare_``, which the stitch, the restitch and the chain count skip. The README counts
+       scan flops and spare flops apart.
+     - ``make check-floorplan`` in CI; ``make scan-flush`` on A0 and A1 in both grades (R31)
+   * - ME-5
+     - Six 16-input detects from 2-input cells take about 100 spares, six or seven groups' worth in the register
+       block alone, and the farthest would sit 45 to 50 um away, possibly beyond a macro column. One tie cell per
+       group also leaves only one of AOI22 and OAI22 usable.
+     - serious
+     - Each group holds four NOR4, a NAND4 and an AND4, and both tie polarities. The status term decodes
+       ``status_copy``, and the release increment is gated without touching the sum. The patch takes 45 spares at
+       1.1 GHz and 40 at 1.25 GHz.
+     - ``make spare-report``; the patch report's spares used and the slack of every path through them (R31)
+   * - ME-6
+     - A status set term on the sticky flop would keep the bit at 1 after a ``clk`` reset had cleared a saturated
+       counter, since ``rst_n`` does not reset that ``pclk`` flop.
+     - moderate
+     - The saturation term is ORed into the bit at the read multiplexer, and the flop stays as in A0.
+     - The reset case of ``wdu_saturation_tb``: after ``rst_n`` alone and a W1C clear, each bit reads 0

@@ -96,8 +96,9 @@ whole block. Signals use M1 to M7 only. The block's own static drop limit is 2% 
 pins held at the nominal supply, and the drop of the cluster grid above the pins adds to that figure. The README
 gives the measured drop.
 
-At the workload at SS the block draws 60.41 mW at 1.1 GHz and 61.21 mW at 1.25 GHz, and the ECO layouts that are
-handed off 60.77 and 61.58 mW, about 96 and 98 mA from the 0.63 V supply (run R27). The macros take 48.3 mW of it, of which
+At the workload at SS the block draws 60.57 mW at 1.1 GHz and 61.22 mW at 1.25 GHz, the A0 ECO layouts that are
+handed off 60.93 and 61.58 mW, and A1 60.94 and 61.59 mW, about 97 and 98 mA from the 0.63 V supply (run R31). The
+macros take 48.3 mW of it, of which
 40 mW is the fixed figure of the specification for the ten instances; their clocks run only in the cycles that
 access them. The figures of the next paragraph are those of the sizing case, with every macro clocked in every
 cycle, which draws more.
@@ -112,7 +113,18 @@ Test
 ----
 
 Full scan in sixteen chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 are clocked by ``clk`` and chain 15 by
-``pclk``. Every chain inverts, because the scan flops have only an inverted output.
+``pclk``. Every chain inverts, because the scan flops have only an inverted output. The 42 spare flops are in no
+chain.
+
+Revisions
+---------
+
+Two revisions of the block exist in each grade, and ``ID`` tells them apart: bits 15 to 0 read 0x0001 in A0 and
+0x0002 in A1. A1 is A0's tapeout database, the kit-update ECO layout, with a metal-only patch. Its cells, places,
+fill, pins, clock tree, power grid, and wiring on M6 to M9 and V5 to V8 are those of A0, so it differs from A0 only
+in the masks of M1 to M5 and V1 to V4, and it has the same abstract, pins and port timing budgets. Its timing models
+and parasitics are its own, since about 150 nets were routed again. The cluster integrates either revision without
+change, and software that reads the error counters should treat 0xFFFF in A1 as at least 65,535 errors.
 
 Hand-off views
 --------------
@@ -123,11 +135,12 @@ netlist that the flow wrote from it. The inputs are named by ``HANDOFF_DB``, ``H
 and files and to the updated kit's rules, whose views are the released ones. ``make handoff`` runs ``make final``
 first and builds the ECO where it is missing, so a clean checkout gets every view from the one command. The frozen layout is handed off by setting them to its own files. Every view is a make target of its own, so a second run rebuilds
 only what its inputs changed. The checks below run on every build and leave their figures in
-``build/handoff/check.txt``, which is written only when all of them pass. The figures below are those of the ECO
-layouts of run R27. The whole set took 33 s for the 1.1 GHz grade and 35 s for the 1.25 GHz grade, one four-thread
-session at a time.
+``build/handoff/check.txt``, which is written only when all of them pass.
 ``make handoff GRADE=1g25`` writes the views of the 1.25 GHz grade's ECO layout into ``build/handoff_1g25/`` in the
-same way, and its figures are given beside the 1.1 GHz ones.
+same way. ``make handoff-a1`` writes revision A1's views from its patched layout into ``build/handoff_a1/``, and
+``build/handoff_a1_1g25/`` with ``GRADE=1g25``, building the metal patch first where it is missing. The figures
+below are those of the layouts of run R31, A0's ECO layouts and A1's patched ones. Each set took about a minute, one
+four-thread session at a time.
 
 .. list-table::
    :header-rows: 1
@@ -162,8 +175,8 @@ same way, and its figures are given beside the 1.1 GHz ones.
      - The port-budget procedures, replaced by their results
 
 The GDS is checked against the DEF that sign-off reads. It must have the single top cell ``wdu``, the DEF's outline
-(183.384 x 214.920 um) and, master by master, the DEF's placed cells (121,076 of 170 masters at 1.1 GHz, 121,317
-of 246 at 1.25 GHz). The DEF must in turn
+(183.384 x 214.920 um) and, master by master, the DEF's placed cells (120,563 of 183 masters at 1.1 GHz, 121,249
+of 254 at 1.25 GHz, in both revisions). The DEF must in turn
 have the database's instance count and die area.
 
 The abstract has the full outline, the 1,992 signal pins (904 shapes on M4 at the west and east edges, 544 each on M5
@@ -173,12 +186,14 @@ the block uses, M1 to M9 and the threshold-voltage layers, is obstructed over th
 no signal across the block and reaches its supply only through these pins. The check reads the abstract back with
 ``read_lef`` and fails unless both supply nets have shapes on M8 and on M9, the outline equals the die and the
 signal pins equal the database's ports. The kit's LEF has no antenna rules, so the abstract has no antenna data.
+A1's abstract holds the same lines as A0's in each grade, with the supply pins in another order.
 
 The timing models are written from the functional constraints as ``write_sdc`` gave them, without their
 ``set_driving_cell`` lines, because ``write_timing_model`` counts an input's driving cell into every arc, the clock
 port's included. The constraints' derates (5% for on-chip variation, 10% on the macros) are in force. They enter the
 setup and hold checks and the minimum periods, so the cluster must not derate these again. At SS the first entry of
-the ``dma_valid`` setup check is 3.7 ps and that of its hold check 147.6 ps (-34.1 ps and 158.1 ps at 1.25 GHz). Each corner is written in a session that has
+the ``dma_valid`` setup check is 6.5 ps and that of its hold check 160.4 ps in A0 (0.9 and 167.2 ps in A1), and
+-42.1 and 181.3 ps at 1.25 GHz (-45.6 and 185.9 ps in A1). Each corner is written in a session that has
 loaded only that corner's libraries. A model written from an earlier layout with both SS and FF loaded took the SS
 minimum period of ``clk`` at FF (890.4 ps for 484.1 ps), though its clock-to-output arcs were right. Each model contains the following.
 
@@ -212,46 +227,78 @@ estimates.
      - Greatest late clock to output
      - ``clk`` minimum period
      - ``pclk`` minimum period
-   * - SS, 1.1 GHz
-     - 294.8 ps
+   * - SS, 1.1 GHz, A0
+     - 253.4 ps
+     - 707.8 ps
+     - 871.7 ps (estimate)
+     - 1155.1 ps (estimate)
+   * - TT, 1.1 GHz, A0
+     - 179.0 ps
+     - 480.2 ps
+     - 619.4 ps
+     - 799.8 ps
+   * - FF, 1.1 GHz, A0
+     - 136.2 ps
+     - 350.9 ps
+     - 486.6 ps (estimate)
+     - 600.3 ps (estimate)
+   * - SS, 1.1 GHz, A1
+     - 256.6 ps
      - 716.2 ps
-     - 868.0 ps (estimate)
-     - 948.9 ps (estimate)
-   * - TT, 1.1 GHz
-     - 209.7 ps
-     - 492.0 ps
-     - 622.2 ps
-     - 646.3 ps
-   * - FF, 1.1 GHz
-     - 162.0 ps
-     - 363.6 ps
-     - 485.0 ps (estimate)
-     - 476.7 ps (estimate)
-   * - SS, 1.25 GHz
-     - 243.1 ps
-     - 746.0 ps
-     - 789.8 ps (estimate)
-     - 1020.5 ps (estimate)
-   * - TT, 1.25 GHz
-     - 171.4 ps
-     - 508.8 ps
-     - 570.4 ps
-     - 693.8 ps
-   * - FF, 1.25 GHz
-     - 130.3 ps
-     - 372.8 ps
-     - 449.6 ps (estimate)
-     - 508.3 ps (estimate)
+     - 880.8 ps (estimate)
+     - 1175.0 ps (estimate)
+   * - TT, 1.1 GHz, A1
+     - 181.7 ps
+     - 487.5 ps
+     - 624.5 ps
+     - 814.3 ps
+   * - FF, 1.1 GHz, A1
+     - 138.8 ps
+     - 358.2 ps
+     - 491.6 ps (estimate)
+     - 614.3 ps (estimate)
+   * - SS, 1.25 GHz, A0
+     - 267.9 ps
+     - 703.0 ps
+     - 786.9 ps (estimate)
+     - 911.1 ps (estimate)
+   * - TT, 1.25 GHz, A0
+     - 190.0 ps
+     - 478.7 ps
+     - 573.1 ps
+     - 632.2 ps
+   * - FF, 1.25 GHz, A0
+     - 145.0 ps
+     - 353.1 ps
+     - 459.0 ps (estimate)
+     - 474.2 ps (estimate)
+   * - SS, 1.25 GHz, A1
+     - 270.4 ps
+     - 709.6 ps
+     - 788.4 ps (estimate)
+     - 918.7 ps (estimate)
+   * - TT, 1.25 GHz, A1
+     - 192.2 ps
+     - 483.9 ps
+     - 576.1 ps
+     - 638.7 ps
+   * - FF, 1.25 GHz, A1
+     - 147.0 ps
+     - 358.1 ps
+     - 461.4 ps (estimate)
+     - 480.3 ps (estimate)
 
 The check reads the three models back with ``read_liberty``. Their pins must equal the database's ports, and each of
 the four figures above must grow from FF to TT to SS, which the mixed-corner model above fails.
 
 The netlist is the database written without its CORE SPACER and CORE WELLTAP cells, that is fill, decap and taps.
-It holds 32,994 instances at 1.1 GHz and 33,887 at 1.25 GHz, the 10 macros and the tie cells included, and must name the same cells as
+It holds 33,469 instances at 1.1 GHz and 34,397 at 1.25 GHz in both revisions, the 10 macros, the tie cells and the
+1,008 spare cells included, and must name the same cells as
 ``HANDOFF_NETLIST``. It has no supply connections and serves simulation and timing.
 
 The kit's extraction rules hold a single model, so the three SPEF files carry the same values. They are named by
-corner so that a cluster reads each with ``read_spef -corner``. Each holds 35,716 nets (36,599 at 1.25 GHz) with their coupling
+corner so that a cluster reads each with ``read_spef -corner``. Each holds 35,226 nets in A0 and 35,271 in A1
+(36,150 and 36,190 at 1.25 GHz) with their coupling
 capacitances, which is every signal net that has wires or a port. Nets that end on a single cell pin have no wires
 and are left out. The check counts the nets of each file against the database and fails on any net of two or
 more pins without wires.
@@ -268,18 +315,30 @@ own constraints. These slacks only compare the two files, since sign-off judges 
    * - Mode
      - Worst setup slack at SS
      - Worst hold slack at SS
-   * - func, 1.1 GHz
-     - 45.94 ps
-     - 29.96 ps
-   * - shift, 1.1 GHz
-     - 4253.75 ps
-     - 29.96 ps
-   * - func, 1.25 GHz
-     - 15.04 ps
-     - 29.70 ps
-   * - shift, 1.25 GHz
-     - 4096.89 ps
-     - 29.70 ps
+   * - func, 1.1 GHz, A0
+     - 37.27 ps
+     - 28.92 ps
+   * - shift, 1.1 GHz, A0
+     - 4129.98 ps
+     - 28.92 ps
+   * - func, 1.1 GHz, A1
+     - 28.16 ps
+     - 28.90 ps
+   * - shift, 1.1 GHz, A1
+     - 4120.41 ps
+     - 28.90 ps
+   * - func, 1.25 GHz, A0
+     - 10.74 ps
+     - 29.40 ps
+   * - shift, 1.25 GHz, A0
+     - 4170.70 ps
+     - 29.40 ps
+   * - func, 1.25 GHz, A1
+     - 8.60 ps
+     - 29.00 ps
+   * - shift, 1.25 GHz, A1
+     - 4163.12 ps
+     - 29.00 ps
 
 Not checked: the GDS against the database other than through the DEF, the parasitic values against another
 extractor, and the timing models against flat timing of a cluster, since no cluster exists yet.

@@ -4,7 +4,9 @@ Interface
 Avarua-WDU takes compressed weight fills from the cluster DMA, expands every 64-entry row into a dense 64-byte row,
 and holds the rows in two tiles of 64 rows that the matrix array reads. It also carries the cluster's activation bus
 through two register ranks. This chapter gives everything that can be seen at the ports and registers, and is the
-reference for the testbench and the reference model.
+reference for the testbench and the reference model. Two revisions exist. A1 differs from A0 only in ``ID``, in
+the three error counters, which stop at 0xFFFF instead of wrapping, and in the ``STATUS`` error bits, as given under
+Registers.
 
 Ports
 -----
@@ -250,8 +252,8 @@ outside an access phase ``apb_pslverr`` is 0, so the cluster can OR the response
    * - 0x000
      - ``ID``
      - RO
-     - 0x57440001
-     - Block identifier and version
+     - 0x57440001 (A0), 0x57440002 (A1)
+     - Bits 31 to 16: block identifier 0x5744. Bits 15 to 0: revision
    * - 0x004
      - ``CTRL``
      - RW
@@ -271,12 +273,13 @@ outside an access phase ``apb_pslverr`` is 0, so the cluster can OR the response
      - ``FILL_ERRORS``
      - RO
      - 0
-     - Bits 15 to 0: bad fills discarded, wrapping
+     - Bits 15 to 0: bad fills discarded, wrapping (A0) or stopping at 0xFFFF (A1)
    * - 0x014
      - ``TILE_ERRORS``
      - RO
      - 0
-     - Bits 15 to 0 ``READ_ERRORS``, bits 31 to 16 ``RELEASE_ERRORS``, both wrapping
+     - Bits 15 to 0 ``READ_ERRORS``, bits 31 to 16 ``RELEASE_ERRORS``, both wrapping (A0) or stopping at 0xFFFF
+       (A1)
    * - 0x018
      - ``ROWS``
      - RO
@@ -331,6 +334,33 @@ Writing 1 to a W1C bit clears it, and writing 0 leaves it. The three error bits 
 it sees the matching counter change. After a reset of the ``pclk`` domain, the first snapshot only records the counts,
 so an error that occurs while ``presetn`` is asserted, or less than 300 ns after it ends, is counted but need not set
 its bit.
+
+In revision A1 the error counters stop at 0xFFFF. An error that would take a counter past 0xFFFF leaves it at
+0xFFFF, so two releases of tiles that are not ready, in one cycle at 0xFFFE, give 0xFFFF. A saturated counter no
+longer changes, so its ``STATUS`` bit also reads 1 while the register block's copy of the counter is 0xFFFF. A W1C
+write clears the sticky bit, but the bit reads 1 until a reset of the ``clk`` domain clears the counter and the
+cleared count reaches the registers. After a reset of the ``pclk`` domain alone, the bit of a saturated counter reads
+1 again once the first snapshot has arrived, within 300 ns. ``GOOD_FILLS`` and ``ROWS`` wrap in both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - A0
+     - A1
+   * - ``ID``
+     - 0x57440001
+     - 0x57440002
+   * - ``FILL_ERRORS``, ``READ_ERRORS``, ``RELEASE_ERRORS``
+     - Wrap from 0xFFFF to 0
+     - Stop at 0xFFFF
+   * - ``STATUS.FILL_ERR``, ``READ_ERR``, ``RELEASE_ERR``
+     - The sticky bit
+     - The sticky bit, or 1 while the counter's copy is 0xFFFF
+   * - Everything else
+     - As above
+     - As A0
 
 The counters and the RO fields of ``STATUS`` are snapshots taken in the ``clk`` domain. A change there is seen in
 the registers within 300 ns. ``CTRL.ENABLE`` reaches the ``clk`` domain within 300 ns of the write.

@@ -601,8 +601,8 @@ Scan
 The block has full scan in sixteen chains. Chains 0 to 14 hold the ``clk`` flops (about 450 each) and chain 15 the
 ``pclk`` flops, so no chain crosses a clock domain and no lockup latch is needed. Flops are swapped to ``SDFH``
 after the floorplan and stitched by location after the first global placement, so that placement sees the chains.
-``SDFH`` has only an inverted output, so the chains invert. The reset synchronizers and the first stage of every
-synchronizer are left out of the chains.
+``SDFH`` has only an inverted output, so the chains invert. The reset synchronizers, the first stage of every
+synchronizer and the spare flops are left out of the chains. The block has 7,241 scan flops and 42 spare flops.
 
 Once the clock tree is built, the chains are stitched again. The flops are grouped by the net at their clock pin
 (a leaf buffer's output or a clock gate's), the groups are taken in vertical strips of equal flop count, snaking
@@ -772,7 +772,7 @@ After sign-off the kit bans a set of SLVT cells and raises wire capacitance by 1
 unchanged. The change is made as an ECO on the frozen routed database (``6_final.odb`` of the frozen flow), whose RTL,
 constraints and flow scripts stay as they are. Each grade has its own ECO and sign-off configuration with the
 block's locked limits, ``signoff/wdu_eco.toml`` on ``build/eco`` and ``signoff/wdu_1g25_eco.toml`` on
-``build/eco_1g25``. The steps and margins below are the same for both, and each times its grade's period. The kit update changes no RTL and no test, so ``eco/`` holds no patch.
+``build/eco_1g25``. The steps and margins below are the same for both, and each times its grade's period. The kit update changes no RTL and no test, so it has no patch in ``eco/``.
 
 Updated views
 ~~~~~~~~~~~~~
@@ -870,3 +870,181 @@ database, because sign-off reads an older database schema than the layout shell 
 banned cells, but a banned instance has no Liberty in the updated views, so the structure and frozen checks fail on
 it ("corner TT has no Liberty for ..."). ``make eco-signoff`` runs the whole sign-off of the ECO layout and then
 the scan flush, the targets and the clock targets on it.
+
+Spare cells and revisions
+-------------------------
+
+The base layers carry spare cells and a revision field that a metal change can set, so that a functional fix after
+tapeout needs new masks for the lower metal layers only. Revision A0 is the function described in the interface
+chapter, built from the RTL with the spares and the revision ties in its base layers. Its tapeout database in each
+grade is the kit-update ECO layout, since the kit update applies to every mask set from now on. Revision A1 is that
+database with a metal-only patch that makes the three error counters saturate.
+
+Spare groups
+~~~~~~~~~~~~
+
+Spare cells stand in groups on a regular grid over every standard-cell area, the pin channel of the western macro
+column and the strips along the north, south and east edges included. The grid is anchored 6 um inside the outermost
+rows and divided evenly at a pitch of at most 30 um, which gives 6 columns and 8 rows at 28.81 by 28.35 um. A
+place that misses the rows moves to the nearest free one within a quarter pitch, and a place deep in a macro is
+dropped, which leaves 42 groups. As placed, neighbouring groups stand at most 29.54 um apart across columns and
+28.43 um across rows, every point of the rows lies within 19.1 um of a group, and every register within 17.4 um
+(spare report of the 1.1 GHz layout, run R31).
+
+Each group fills two rows, and every cell is LVT, so the kit update bans none of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx1``
+     - 2
+     - Polarity, and a register's true output, since the flops have only an inverted one
+   * - ``BUFx2``
+     - 1
+     - Buffering a long new branch
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - Gating an enable or an increment
+   * - ``AND2x2``, ``OR2x2``
+     - 2 each
+     - Gating a data bit or a select without an inverter
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - A compare or an adder bit
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - A two-way multiplexer
+   * - ``NOR4xp75``
+     - 4
+     - An all-ones detect of 16 register bits, on their inverted outputs
+   * - ``NAND4xp75``, ``AND4x1``
+     - 1 each
+     - The last stage of that detect, in either polarity
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - Constants, and the tie of every spare input
+   * - ``DFFHQNx1``
+     - 1
+     - A new state bit
+
+The mix follows from the work that a register or counter fix usually needs: a 16-bit compare, a gated enable and a
+multiplexer input, each within one group, with inverters and a buffer for polarity and distance. The four NOR4 and
+the 4-input cell of one group decode 16 bits in two levels. The groups hold 1,008 cells in all, 966 combinational
+cells and 42 flops, about 3% of the placed cells.
+
+The combinational spares are placed after global placement, legalized by the detailed placement of the next stage
+and made ``dont_touch`` from the start. Every input is tied to the group's ``TIELO`` and every output is open. A
+``dont_touch`` flop stops the clock tree builder, so the flops are placed after the tree is built, beside their
+group's ``TIELO``, which ties their clock and data input, and are made ``dont_touch`` there. No later stage, the
+kit-update ECO included, sizes, buffers or removes a spare. Every spare name begins with ``spare_``, followed by the
+group's column and row (``spare_02_04_nand20``). The scan stitch, the restitch after the tree and the chain count
+skip that prefix, so no spare flop is in a scan chain.
+
+Revision ties
+~~~~~~~~~~~~~
+
+Bits 15 to 0 of ``ID`` are driven by sixteen instantiated tie cells, one a bit (``wdu_revision``), so that a
+revision sets the field by moving a load from one tie to another. Synthesis keeps them as instantiated, and the
+floorplan marks them ``dont_touch`` before its tie repair, which would otherwise merge them. Placement puts each within 0.4 um
+of the read multiplexer gate that it drives (1.1 GHz tapeout layout of run R31). A0's ties give 0x0001.
+
+Revision A1
+~~~~~~~~~~~
+
+A1 makes ``FILL_ERRORS``, ``READ_ERRORS`` and ``RELEASE_ERRORS`` stop at 0xFFFF, and sets each ``STATUS`` error
+bit while the register block's copy of its counter is 0xFFFF. The interface chapter gives both revisions as seen at
+the registers. The change needs no state, so the patch uses no spare flop and leaves the clock tree as it is.
+
+* ``FILL_ERRORS`` and ``READ_ERRORS`` take no increment at 0xFFFF.
+* ``RELEASE_ERRORS`` adds up to two release terms in a cycle. With ``high`` for bits 15 to 1 all ones, the first
+  term is dropped when ``high`` and bit 0 are 1, and the second when ``high`` and either bit 0 or the first term are
+  1. The sum's 16 bits are not touched.
+* The status term is decoded from ``status_copy`` in the ``pclk`` domain and ORed into the bit at the read
+  multiplexer. A term decoded from the ``clk`` counters would cross clocks without a synchronizer, and a set term on
+  the sticky flop would hold the bit at 1 after a ``clk`` reset had cleared the counter, since ``rst_n`` does not
+  reset that flop.
+
+A1's RTL, model and testbench are patches of A0's (``eco/a1``), which make applies to copies under ``build/a1``.
+Synthesis of the patched RTL gives A1's reference netlist in each grade, which equivalence compares with the patched
+layout.
+
+Metal-only patch
+~~~~~~~~~~~~~~~~
+
+The patch is the difference between A0 and A1 written by hand onto spare cells near the changed logic, as a list of
+disconnect and connect operations for each grade (``eco/a1/patch_wdu.tcl`` and ``patch_wdu_1g25.tcl``). Gates of A0
+are named as synthesis named them in that grade's netlist, so each list belongs to one tapeout database. The lists
+hold these changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Change
+     - Mapping
+   * - ``ID`` 0x0002
+     - The loads of bits 0 and 1 move to the other polarity's tie.
+   * - Counter detects
+     - Four ``NOR4`` on the inverted register outputs and one 4-input cell of the same group give ``full`` (or its
+       complement), one group for each counter.
+   * - ``FILL_ERRORS``
+     - The hold term of the counter's enable is ORed with ``full`` outside reset.
+   * - ``READ_ERRORS``
+     - The increment that enters the carry chain and bit 0's next value are gated by the detect.
+   * - ``RELEASE_ERRORS``
+     - With bits 15 to 1 all ones, the carry of the full adder that adds both terms to bit 0 is dropped and its sum
+       takes the carry instead.
+   * - ``STATUS`` bits
+     - Three detects of ``status_copy``, each ANDed or ORed into the read multiplexer's input for its bit.
+
+The stage starts from the grade's tapeout DEF in a scratch session. Every net that the list does not touch becomes
+special, its wiring fixed, so the router works around it and moves nothing. Touched nets lose their wiring and are
+routed again on M2 to M5. The list's taps are chosen on nets wired on M1 to M5 in the tapeout DEF. A net with wiring
+on M6 or above keeps that wiring as held wiring. It may gain a load, whose branch is routed to a pin laid on the
+net's nearest shape on M2 to M5, but may lose none, and the stage stops if it would. The routed wiring of the touched
+nets is then spliced into the tapeout DEF, branches joined to their nets, and the result must read back with no open,
+dead end or ring. No cell is added, removed, moved or resized, and fill stays, so the base layers and M6 to M9 with
+V5 to V8 are those of A0. Sign-off's frozen check holds them against the tapeout DEF.
+
+Patch timing
+~~~~~~~~~~~~
+
+The patched layout is timed at the updated kit like every other layout. No cell can be resized, so a path that the
+patch makes too slow is mended only by the choice of spares. The patch report (``make metal-report``) gives the
+slack at SS and FF of every path through a patched cell. The first choice of spares at 1.1 GHz left a path
+through a patched cell 44.9 ps short of setup at SS. The lists as they stand take each gate from a group beside the logic
+that it joins, as the comments in each list give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Grade
+     - Spares used
+     - Nets touched
+     - Wire added
+     - Held nets branched
+     - Worst setup through the patch, SS
+     - Worst hold through the patch, FF
+   * - 1.1 GHz
+     - 45
+     - 158
+     - 2,646.9 um
+     - 2
+     - +31.1 ps
+     - +49.6 ps
+   * - 1.25 GHz
+     - 40
+     - 151
+     - 3,082.5 um
+     - 2
+     - +50.6 ps
+     - +59.1 ps
+
+The worst path at 1.1 GHz runs through the read counter's increment gate (``spare_02_04_and20``). The STATUS terms
+are on ``pclk`` paths and keep more than 4 ns. The figures come from the patch report of run R31, at the updated kit
+with the patched layout's own parasitics.

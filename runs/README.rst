@@ -263,3 +263,41 @@ Overflow is global-route overflow in tracks. A record of each run that decided s
      - 0
      - 183.4 x 214.9
      - ``r27_release_1_3``
+   * - R28
+     - spare groups and revision ties, both grades to GDS and ECO; sign-off slack and structure (1.1 GHz), slack
+       (1.25 GHz ECO); spare report
+     - +57.6, +11.2 at 1.25 GHz ECO
+     - 0
+     - +8.0, +8.1 at 1.25 GHz ECO
+     - not read
+     - not read
+     - 183.4 x 214.9
+     - ``r28_spare_groups``
+   * - R29
+     - A1 metal patch of both grades' tapeout databases; patch report, part of the A1 sign-off
+     - through the patch: -44.9 (first list), +31.1, +50.6 at 1.25 GHz
+     - not read
+     - through the patch: +49.6, +59.1 at 1.25 GHz
+     -
+     - not read
+     - 183.4 x 214.9
+     - ``r29_metal_patch``
+   * - R30
+     - both revisions of both grades to GDS; whole sign-off of the 1.1 GHz block, ECO and A1 (A1 failed coverage,
+       mutants and the core aspect of ``make targets``); stopped; 1.25 GHz A1 signed off alone after the fix
+     - +57.6, +43.9 ECO, +41.8 A1
+     - 0
+     - +8.0, +8.0 ECO, +8.0 A1
+     - 49 tracks
+     - 0
+     - 183.4 x 214.9
+     - ``r30_release_attempt``
+   * - R31
+     - both revisions of both grades to GDS, ECO and metal patch, whole sign-off of six configurations with record
+     - +57.6, +43.9 ECO, +41.8 A1; +15.5, +11.2 ECO, +11.4 A1 at 1.25 GHz
+     - 0
+     - +8.0, +8.0 ECO, +8.0 A1; +7.5, +8.1, +8.1 at 1.25 GHz
+     - 49 tracks, 48 at 1.25 GHz
+     - 0
+     - 183.4 x 214.9
+     - ``r31_release_1_4``
