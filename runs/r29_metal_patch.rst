@@ -48,7 +48,7 @@ Patch as it stands
 
 Two nets in each grade had wiring on M6 or M7 and gained a load: a bit of ``status_copy`` and a bit of the release
 counter. Each kept its A0 wiring, and its new branch was routed to a pin on its nearest wire on M2 to M5 and joined
-there. The release status bit at 1.1 GHz is taken after the read multiplexer's AOI gate instead of at its register
+there. The release status bit at 1.1 GHz is taken after the read multiplexer's OA332 gate (``_30177_``) instead of at its register
 output, because that output runs on M6 and M7 and would lose a load. Sign-off's frozen check at 1.1 GHz, with M6 to M9 and V5 to V8
 held, passed, as did ``make a1-checks`` (A1's design and bench checks, the saturation bench on A1 and on A0, and the
 ``control_send`` fault) in 35 s.
