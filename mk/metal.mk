@@ -8,16 +8,35 @@ METAL_START = $(ECO_DIR)/final.def
 METAL_PATCH = eco/a1/patch_$(CONFIG).tcl
 METAL_THREADS = 4
 METAL_LEFS = $(ECO_CELL_LEFS) $(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef)
-METAL_ENV = A1_THREADS=$(METAL_THREADS) A1_CELL_LEFS='$(METAL_LEFS)'
+METAL_DIGEST = eco/a1/start_$(CONFIG).txt
+METAL_ENV = A1_THREADS=$(METAL_THREADS) A1_CELL_LEFS='$(METAL_LEFS)' A1_DIGEST=$(METAL_DIGEST)
 
-.PHONY: metal-layout metal-report metal-signoff
+.PHONY: metal-layout metal-report metal-signoff metal-digest metal-guard
 
-$(METAL_SCRATCH)/routed.def: $(METAL_START) $(METAL_PATCH) eco/a1/metal.tcl
+$(METAL_SCRATCH)/routed.def: $(METAL_START) $(METAL_PATCH) $(METAL_DIGEST) eco/a1/metal.tcl eco/a1/start.tcl
 	rm -rf $(METAL_SCRATCH)
 	mkdir -p $(METAL_SCRATCH)
 	$(METAL_ENV) A1_START_DEF=$(METAL_START) A1_PATCH=$(METAL_PATCH) A1_SCRATCH=$(METAL_SCRATCH) \
 	  $(LAYOUT_SHELL) eco/a1/metal.tcl > $(METAL_SCRATCH)/metal.log 2>&1 || (tail -20 $(METAL_SCRATCH)/metal.log; false)
 	grep '^a1:' $(METAL_SCRATCH)/metal.log
+
+# the digest of what the patch list reads of the tapeout database, written again with the list, and the metal
+# stage's first step alone, which holds the start layout to it
+metal-digest:
+	@test -f $(METAL_START) || { echo "metal-digest: FAIL no start layout $(METAL_START)"; exit 1; }
+	mkdir -p $(METAL_SCRATCH)
+	$(METAL_ENV) A1_DIGEST_WRITE=$(METAL_DIGEST) A1_START_DEF=$(METAL_START) A1_PATCH=$(METAL_PATCH) \
+	  A1_SCRATCH=$(METAL_SCRATCH) $(LAYOUT_SHELL) eco/a1/metal.tcl > $(METAL_SCRATCH)/digest.log 2>&1 \
+	  || (tail -20 $(METAL_SCRATCH)/digest.log; false)
+	grep '^a1:' $(METAL_SCRATCH)/digest.log
+
+metal-guard:
+	@test -f $(METAL_START) || { echo "metal-guard: FAIL no start layout $(METAL_START)"; exit 1; }
+	@mkdir -p $(METAL_DIR)
+	@$(METAL_ENV) A1_GUARD_ONLY=1 A1_START_DEF=$(METAL_START) A1_PATCH=$(METAL_PATCH) \
+	  $(LAYOUT_SHELL) eco/a1/metal.tcl > $(METAL_DIR)/guard.log 2>&1; \
+	  status=$$?; grep -A2 '^a1:\|a1: ' $(METAL_DIR)/guard.log | head -n 4; \
+	  [ $$status -eq 0 ] && grep -q '^a1: start layout matches' $(METAL_DIR)/guard.log
 
 $(METAL_RESULTS)/6_final.def: $(METAL_SCRATCH)/routed.def eco/a1/splice.py
 	mkdir -p $(METAL_RESULTS)

@@ -6,6 +6,15 @@ foreach lef $::env(A1_CELL_LEFS) {
 }
 read_def $::env(A1_START_DEF)
 set block [ord::get_db_block]
+
+# the list names gates of one tapeout database, so the start layout is held to the list's digest first
+source eco/a1/start.tcl
+if {![info exists ::env(A1_DIGEST_WRITE)]} {
+  start_check $::env(A1_DIGEST)
+}
+if {[info exists ::env(A1_GUARD_ONLY)]} {
+  exit
+}
 set held_layers {M6 M7 M8 M9 V5 V6 V7 V8}
 
 # layers of a net's wiring
@@ -50,6 +59,7 @@ proc patch_inst {name} {
   if {$inst eq "NULL"} {
     error "a1: no instance $name"
   }
+  start_use inst $inst
   return $inst
 }
 
@@ -58,10 +68,13 @@ proc patch_net {name} {
   if {$net eq "NULL"} {
     error "a1: no net $name"
   }
+  start_use net $net
   return $net
 }
 
 proc with_touch {inst net body} {
+  start_use inst $inst
+  start_use net $net
   set inst_kept [$inst isDoNotTouch]
   set net_kept [$net isDoNotTouch]
   $inst setDoNotTouch 0
@@ -174,6 +187,11 @@ source $::env(A1_PATCH)
 if {[llength [$block getInsts]] != $instances_before} {
   error "a1: the patch changed the instance count"
 }
+if {[info exists ::env(A1_DIGEST_WRITE)]} {
+  start_write $::env(A1_DIGEST_WRITE) $::env(A1_START_DEF)
+  exit
+}
+start_check_reads $::env(A1_DIGEST)
 
 # nets wired on a held layer keep that wiring. Such a net may gain a load, whose branch alone is routed, but
 # may lose none, because its old branch would stay on the freed pin.
