@@ -55,5 +55,31 @@ macro-clocks:
 	  fi; \
 	  echo "macro-clocks: passed"
 
+# the macro clock bench's runs on rtl/, as sign-off gives them to it as an extra bench. A run passes when its last
+# BENCH line is BENCH PASS and no check failed; every failed check of the monitors is shown.
+MACRO_BENCH_DIR = build/checks$(GRADE_SUFFIX)/macro_bench
+MACRO_BENCH_FILES = $(SIM_CELLS) $(SIM_MACROS) $(RTL_FILES) model/wdu_model.sv tb/wdu_macro_monitor.sv \
+  tb/wdu_macro_clock_tb.sv
+MACRO_BENCH_RUNS = idle:1 shift:2 registers:3 shift:4
+MACRO_BENCH_PERIOD_NS = $(if $(GRADE),0.8,0.909)
+.PHONY: macro-clock-bench
+macro-clock-bench:
+	@mkdir -p $(MACRO_BENCH_DIR)
+	@status=0; \
+	for run in $(MACRO_BENCH_RUNS); do \
+	  test=$${run%:*}; seed=$${run#*:}; log=$(MACRO_BENCH_DIR)/$$test.$$seed.log; \
+	  $(SIMULATE) --top wdu_macro_clock_tb $(MACRO_BENCH_FILES) +test=$$test +seed=$$seed \
+	    +period_ns=$(MACRO_BENCH_PERIOD_NS) > $$log 2>&1; \
+	  exit_status=$$?; \
+	  last=$$(grep '^BENCH' $$log | tail -n 1); \
+	  grep -m 5 'FAIL' $$log | grep -v '^BENCH FAIL$$'; \
+	  if [ $$exit_status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'FAIL' $$log; then \
+	    echo "macro-clock-bench: $$test seed $$seed passed"; \
+	  else \
+	    echo "macro-clock-bench: FAIL $$test seed $$seed, exit $$exit_status, '$$last'"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # the checks never become the default goal
 .DEFAULT_GOAL :=
