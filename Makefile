@@ -91,15 +91,13 @@ timing:
 early: $(PLACED_DEF)
 	signoff run signoff/$(CONFIG).toml --early $(PLACED_DEF) --out build/signoff/$(CONFIG).early -j 8
 
-# A1's sources with the bench's runs and the extra benches as sign-off builds them, the four-state run, its
-# saturation bench on A1 and on A0, where it must fail, and the control_send monitor against the gate held open
+# A1's sources with the bench's runs and the extra benches as sign-off builds them, the four-state run and its
+# saturation bench
 .PHONY: a1-checks
 a1-checks: a1-src eco-kit
 	signoff run signoff/$(DESIGN)_a1.toml --only design,bench,coverage --out build/signoff/$(DESIGN)_a1.bench -j 8
 	$(MAKE) --no-print-directory a1-xcheck
 	$(MAKE) --no-print-directory saturation
-	$(MAKE) --no-print-directory saturation-a0
-	$(MAKE) --no-print-directory fault-control-send
 
 # the test command, which stops at the first step that fails. The faster grade is placed and given the early
 # sign-off too.
@@ -150,7 +148,6 @@ signoff-grade: final
 	$(MAKE) --no-print-directory macro-clocks || status=1; \
 	$(MAKE) --no-print-directory vt-mix || status=1; \
 	$(MAKE) --no-print-directory spare-report || status=1; \
-	$(MAKE) --no-print-directory spare-report-fault || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory metal-signoff || status=1; \
 	exit $$status

@@ -109,3 +109,57 @@ scheme = "qualified"
 from = ["u_regs.status_held"]
 to = ["u_regs.status_copy", "u_regs.fill_error", "u_regs.read_error", "u_regs.release_error"]
 reason = "status snapshot held while the request is raised, used only on the synchronized request"
+
+# faults of this design, each planted in a copy of the project and its build
+[[fault]]
+name = "control_send_gate_open"
+patch = "tests/cases/control_send_gate_open.patch"
+command = "make macro-clock-bench"
+says = "CONTROL SEND FAIL"
+
+[[fault]]
+name = "tile_macro_gate_bypassed"
+patch = "tests/cases/tile_macro_gate_bypassed.patch"
+command = "make macro-clock-bench"
+says = "MACRO CLOCK FAIL"
+
+[[fault]]
+name = "macro_gate_bypassed_in_layout"
+build = "make plant-layout PLANT=tests/cases/macro_gate_bypassed.tcl"
+command = "make clock-targets"
+says = "has no clock gate at its clock pin"
+needs = ["build/wdu/results/asap7/wdu/base/6_final.odb", "build/wdu/results/asap7/wdu/base/6_final.spef"]
+
+[[fault]]
+name = "spare_group_deleted"
+build = "make plant-layout PLANT=tests/cases/spare_group_deleted.tcl"
+command = "make spare-report"
+says = "is missing"
+needs = ["build/wdu/results/asap7/wdu/base/6_final.odb"]
+
+[[fault]]
+name = "spare_resized"
+build = "make plant-layout PLANT=tests/cases/spare_resized.tcl"
+command = "make spare-report"
+says = "the mix gives"
+needs = ["build/wdu/results/asap7/wdu/base/6_final.odb"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/cases/scan_plant.py cut build/wdu/results/asap7/wdu/base/6_final.v"
+command = "make scan-flush SCAN_NETLIST=build/wdu/results/asap7/wdu/base/6_final.v"
+says = "breaks or forks"
+needs = ["build/wdu/results/asap7/wdu/base/6_final.v"]
+
+[[fault]]
+name = "spare_flop_in_chain"
+build = "python3 tests/cases/scan_plant.py spare build/wdu/results/asap7/wdu/base/6_final.v"
+command = "make scan-flush SCAN_NETLIST=build/wdu/results/asap7/wdu/base/6_final.v"
+says = "breaks or forks"
+needs = ["build/wdu/results/asap7/wdu/base/6_final.v"]
+
+[[fault]]
+name = "presetn_select_mux"
+patch = "tests/cases/presetn_select_mux.patch"
+build = "make plant-netlist-def"
+fails = "crossings:unlisted/func"

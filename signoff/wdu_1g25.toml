@@ -108,3 +108,37 @@ scheme = "qualified"
 from = ["u_regs.status_held"]
 to = ["u_regs.status_copy", "u_regs.fill_error", "u_regs.read_error", "u_regs.release_error"]
 reason = "status snapshot held while the request is raised, used only on the synchronized request"
+
+# faults of this design, each planted in a copy of the project and its build
+[[fault]]
+name = "control_send_gate_open"
+patch = "tests/cases/control_send_gate_open.patch"
+command = "make macro-clock-bench GRADE=1g25"
+says = "CONTROL SEND FAIL"
+
+[[fault]]
+name = "tile_macro_gate_bypassed"
+patch = "tests/cases/tile_macro_gate_bypassed.patch"
+command = "make macro-clock-bench GRADE=1g25"
+says = "MACRO CLOCK FAIL"
+
+[[fault]]
+name = "macro_gate_bypassed_in_layout"
+build = "make plant-layout PLANT=tests/cases/macro_gate_bypassed.tcl GRADE=1g25"
+command = "make clock-targets GRADE=1g25"
+says = "has no clock gate at its clock pin"
+needs = ["build/wdu_1g25/results/asap7/wdu/base/6_final.odb", "build/wdu_1g25/results/asap7/wdu/base/6_final.spef"]
+
+[[fault]]
+name = "spare_group_deleted"
+build = "make plant-layout PLANT=tests/cases/spare_group_deleted.tcl GRADE=1g25"
+command = "make spare-report GRADE=1g25"
+says = "is missing"
+needs = ["build/wdu_1g25/results/asap7/wdu/base/6_final.odb"]
+
+[[fault]]
+name = "spare_resized"
+build = "make plant-layout PLANT=tests/cases/spare_resized.tcl GRADE=1g25"
+command = "make spare-report GRADE=1g25"
+says = "the mix gives"
+needs = ["build/wdu_1g25/results/asap7/wdu/base/6_final.odb"]

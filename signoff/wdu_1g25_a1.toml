@@ -146,3 +146,31 @@ scheme = "qualified"
 from = ["u_regs.status_held"]
 to = ["u_regs.status_copy", "u_regs.fill_error", "u_regs.read_error", "u_regs.release_error"]
 reason = "status snapshot held while the request is raised, used only on the synchronized request"
+
+# faults of this revision, each planted in a copy of the project and its build
+[[fault]]
+name = "fill_errors_wrap_in_a1"
+patch = "tests/cases/fill_errors_wrap_in_a1.patch"
+command = "make saturation GRADE=1g25"
+says = "BENCH FAIL ["
+
+[[fault]]
+name = "start_gate_moved"
+build = "python3 tests/cases/start_gate_moved.py eco/a1/start_wdu_1g25.txt build/eco_1g25/final.def"
+command = "make metal-guard GRADE=1g25"
+says = "the patch list must be written again"
+needs = ["build/eco_1g25/final.def"]
+
+[[fault]]
+name = "spare_group_deleted"
+build = "make plant-layout PLANT=tests/cases/spare_group_deleted.tcl PLANT_DB=build/metal_1g25/results/asap7/wdu/metal/6_final.odb"
+command = "make spare-report SPARE_DB=build/metal_1g25/results/asap7/wdu/metal/6_final.odb"
+says = "is missing"
+needs = ["build/metal_1g25/results/asap7/wdu/metal/6_final.odb"]
+
+[[fault]]
+name = "spare_resized"
+build = "make plant-layout PLANT=tests/cases/spare_resized.tcl PLANT_DB=build/metal_1g25/results/asap7/wdu/metal/6_final.odb"
+command = "make spare-report SPARE_DB=build/metal_1g25/results/asap7/wdu/metal/6_final.odb"
+says = "the mix gives"
+needs = ["build/metal_1g25/results/asap7/wdu/metal/6_final.odb"]
