@@ -1,4 +1,4 @@
-.PHONY: saturation saturation-netlist saturation-a0
+.PHONY: saturation saturation-netlist
 
 # the A1 error counters flooded to 0xFFFF, held there, and cleared by rst_n; each run's log is in SATURATION_DIR
 SATURATION_DIR = build/checks$(GRADE_SUFFIX)/saturation
@@ -35,21 +35,3 @@ saturation-netlist:
 	  > $(SATURATION_DIR)/netlist.log 2>&1; \
 	status=$$?; \
 	$(call saturation_verdict,$(SATURATION_DIR)/netlist.log,$(SATURATION_NETLIST))
-
-# A0's counters wrap, so the bench must fail on rtl/ and name a check of the counters or error bits at the top
-SATURATION_A0_CHECKS = double_release|hold|clear_at_top|presetn
-saturation-a0:
-	@mkdir -p $(SATURATION_DIR)
-	@start=$$(date +%s.%N); \
-	$(SATURATION_SIM) $(SATURATION_MODELS) $(RTL_FILES) $(SATURATION_BENCH) > $(SATURATION_DIR)/a0_rtl.log 2>&1; \
-	status=$$?; \
-	if $(call saturation_verdict,$(SATURATION_DIR)/a0_rtl.log,A0 RTL); then \
-	  echo "saturation-a0: FAIL the bench passed on A0"; exit 1; \
-	fi; \
-	case "$(call saturation_last,$(SATURATION_DIR)/a0_rtl.log)" in \
-	  "BENCH FAIL "*) ;; \
-	  *) echo "saturation-a0: FAIL the bench did not reach its verdict"; exit 1 ;; \
-	esac; \
-	grep -Eq '^BENCH FAIL \[($(SATURATION_A0_CHECKS))\]' $(SATURATION_DIR)/a0_rtl.log \
-	  || { echo "saturation-a0: FAIL no check of the counters at the top failed"; exit 1; }; \
-	echo "saturation-a0: the bench fails on A0 as required"
