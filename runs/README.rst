@@ -301,3 +301,12 @@ Overflow is global-route overflow in tracks. A record of each run that decided s
      - 0
      - 183.4 x 214.9
      - ``r31_release_1_4``
+   * - R32
+     - synthesis of R27's and R31's commits in both grades, count by unit
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r32_synthesis_count``
