@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and reviewed again
 later from the same material. Each finding below was worked through a concrete case. The fix is part of the
 specification, and the test or run named in the last column covers it. Runs of the testbench are named by their
-plusargs (``test=NAME``).
+plusargs (``test=NAME``). Fault entries are named as in the ``[[fault]]`` tables of ``signoff/``: sign-off plants each in a
+copy of the project and its build on every run, and requires the named check to fail.
 
 .. list-table::
    :header-rows: 1
@@ -215,8 +216,8 @@ ordinary operation, resets, scan, the ECO and the budgets.
      - serious
      - The script takes the gate's clock pin off the tree instead, and a check of the routed layout shows each macro
        pin driven by its own gate.
-     - ``make clock-targets`` on each routed layout, seen to fail on a layout with one gate bypassed (R25); R27 power
-       by macro
+     - ``make clock-targets`` on each routed layout; R27 power by macro; fault entries ``macro_gate_bypassed_in_layout``
+       (``make clock-targets``) and ``tile_macro_gate_bypassed`` (macro clock bench) in both A0 blocks (R33)
    * - MG-3
      - The enable budget was given as about 620 ps at 800 ps. The gate's clock is early by the macro clock lead plus its own delay,
        and its setup is about 54 ps, which leaves about 550 to 585 ps.
@@ -232,7 +233,8 @@ ordinary operation, resets, scan, the ECO and the budgets.
      - Only ``pclk`` registers (``CTRL``, ``control_send``, ``status_copy``) are gated, and the gate of
        ``control_send`` has no reset term.
      - ``test=resets``, ``test=reset_sweep``, ``test=reset_phase`` and ``test=regs``; macro clock bench
-       ``test=registers``; R27 crossings
+       ``test=registers``; R27 crossings; fault entry ``control_send_gate_open`` (the ``control_send`` monitor of the
+       macro clock bench) in both A0 blocks (R33)
    * - MG-5
      - The saving was estimated from about half of the cycles accessed. Counted through the workload (1,024 accesses
        per macro in about 4,000 cycles), the macros are accessed in about a quarter of their cycles, and the estimate
@@ -274,22 +276,24 @@ test through concrete cases.
      - serious
      - Spare flops are placed after the tree is built and made ``dont_touch`` there.
      - R31 A0 builds of both grades; ``make spare-report`` shows every group's flop after routing and after the
-       kit-update ECO
+       kit-update ECO; fault entries ``spare_group_deleted`` and ``spare_resized`` in both A0 blocks and both A1
+       layouts (R33)
    * - ME-3
      - Driving the three counters to 0xFFFF through the ports takes about 200,000 cycles. The locked testbench already
        has twelve runs near the 40 second limit, and gate-level simulation and mutants repeat every run.
      - serious
      - The A1 testbench patch changes expected values only. Saturation has a testbench of its own, run by sign-off as
        an extra bench on A1's RTL and by ``make saturation-netlist`` on the patched netlist.
-     - ``wdu_saturation_tb`` in the A1 sign-off of both grades (R31); ``make saturation-a0``, which passes only when
-       that testbench fails on A0's RTL
+     - ``wdu_saturation_tb`` in the A1 sign-off of both grades (R31); fault entry ``fill_errors_wrap_in_a1``, which
+       puts A0's wrapping ``FILL_ERRORS`` back into A1's sources, in both A1 configurations (R33)
    * - ME-4
      - The scan stitch collects every scan flop, and the chain count expects every one in a chain. A spare scan flop
        with a tied clock stops the stitch, or fails the chain count that CI runs.
      - serious
      - Spares carry the prefix ``spare_``, which the stitch, the restitch and the chain count skip. The README counts
        scan flops and spare flops apart.
-     - ``make check-floorplan`` in CI; ``make scan-flush`` on A0 and A1 in both grades (R31)
+     - ``make check-floorplan`` in CI; ``make scan-flush`` on A0 and A1 in both grades (R31); fault entries
+       ``scan_chain_cut`` and ``spare_flop_in_chain`` in the 1.1 GHz block (R33)
    * - ME-5
      - Six 16-input detects from 2-input cells take about 100 spares, six or seven groups' worth in the register
        block alone, and the farthest would sit 45 to 50 um away, possibly beyond a macro column. One tie cell per
@@ -298,7 +302,8 @@ test through concrete cases.
      - Each group holds four NOR4, a NAND4 and an AND4, and both tie polarities. The status term decodes
        ``status_copy``, and the release increment is gated without touching the sum. The patch takes 45 spares at
        1.1 GHz and 40 at 1.25 GHz.
-     - ``make spare-report``; the patch report's spares used and the slack of every path through them (R31)
+     - ``make spare-report``; the patch report's spares used and the slack of every path through them (R31); fault
+       entry ``start_gate_moved``, in both A1 configurations, for the list's hold on its start layout (R33)
    * - ME-6
      - A status set term on the sticky flop would keep the bit at 1 after a ``clk`` reset had cleared a saturated
        counter, since ``rst_n`` does not reset that ``pclk`` flop.

@@ -342,3 +342,68 @@ own constraints. These slacks only compare the two files, since sign-off judges 
 
 Not checked: the GDS against the database other than through the DEF, the parasitic values against another
 extractor, and the timing models against flat timing of a cluster, since no cluster exists yet.
+
+Releases
+--------
+
+Each release is one clean ``make signoff SIGNOFF_ARGS=--record`` of one commit, from an empty build folder, followed
+by ``signoff run --release`` on each configuration. Its run record in ``runs/`` gives the sign-off lines, the
+project's own checks and the figures, and later commits of a release change only documents and records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Release
+     - Run, commit
+     - Change
+   * - 1.0
+     - R11, ``b749996``
+     - The frozen block at 1.1 GHz and its kit-update ECO, both signed off.
+   * - 1.1
+     - R17, ``76d0cff``
+     - Hold repair by cause (R12 to R16), with goals against release 1.0 for hold cells, overflow, placed cells,
+       cell area, power and setup slack.
+   * - 1.2
+     - R23, ``ec8800f``
+     - The 1.25 GHz grade and its ECO (R18 to R20), and a keep-out in front of the tile pins (R21, R22). The
+       1.25 GHz ECO fails only sign-off's ``frozen:logic``, a fault of the command, and is not released.
+   * - 1.3
+     - R27, ``5e52070``
+     - Each SRAM macro clocked only in the cycles that access it, the register block's ``pclk`` registers behind
+       gates (R25), the ``presetn`` reset select as a library cell (R26), and synthesis at high effort. Power at the
+       workload fell from 80.49 to 60.41 mW at 1.1 GHz.
+   * - 1.4
+     - R31, ``5a32ac4``
+     - Spare groups and revision ties in the base layers (revision A0, R28), and revision A1 as a metal-only patch
+       of each grade's tapeout database (R29, R30).
+   * - 1.5
+     - R33, ``abe26da``
+     - The design's own hazards as planted faults in sign-off, and a guard on the start layout of the A1 patch. No
+       design change: every DEF equals R31's.
+
+RTL changes since the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit ``535f339`` for releases 1.0 to 1.2. Three later changes each had a reason from a
+report: the assertions are judged after a first reset cycle (``228e0fb``, netlist unchanged), the expansion unit's
+shift flags are declared packed so that sign-off's reader pairs their lanes (``8878101``), and the ingress beat
+register is gated on ``ready_q``. Release 1.3 changed the RTL for the power goal, with the macro and register block
+gates (``7b9123d``) and the ``presetn`` reset select (``dcdfd7e``). Release 1.4 drives the revision field from tie
+cells (``b0a8872``), after which ``ID`` still reads 0x5744_0001. A1's changes are patches in ``eco/a1`` that make
+applies to copies, so ``rtl/`` holds A0. The testbench, the x-check and scan benches and the model stay as locked and
+pass unchanged on A0. The outline is frozen at a core of 179.280 x 210.600 um and a die of 183.384 x 214.920 um.
+
+A new A1 patch
+~~~~~~~~~~~~~~
+
+The A1 patch lists (``eco/a1/patch_wdu.tcl``, ``eco/a1/patch_wdu_1g25.tcl``) name A0's gates and nets as synthesis
+named them in the grade's tapeout database, and each has a digest (``eco/a1/start_wdu.txt``,
+``eco/a1/start_wdu_1g25.txt``) of what it reads there: every instance that it names, with its master, place,
+orientation and the net on each pin, and every net that it touches, with its pins. The metal stage holds its start
+layout to the digest before its first operation and stops on the first difference, naming it. A new tapeout database
+(after a change of tools, libraries or the RTL) therefore needs its list written again: read the changed registers'
+gates and nets and the wiring layers of each tap from the new tapeout DEF, choose spares near them, write the list,
+then run ``make metal-digest`` (and ``GRADE=1g25``) to write the digest from the new start layout, and commit the
+two together. ``make metal-guard`` runs the stage's check alone, and sign-off's fault entry ``start_gate_moved``
+shows it stopping on a start layout with one gate moved by a site.

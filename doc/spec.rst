@@ -1001,7 +1001,10 @@ hold these changes.
    * - ``STATUS`` bits
      - Three detects of ``status_copy``, each ANDed or ORed into the read multiplexer's input for its bit.
 
-The stage starts from the grade's tapeout DEF in a scratch session. Every net that the list does not touch becomes
+The stage starts from the grade's tapeout DEF in a scratch session. Before its first operation it holds that layout
+to the list's digest, which names every instance that the list reads with its master, place, orientation and the
+net on each pin, and every net that it touches with its pins, and it stops on the first difference. After the list
+has run, the objects that it read must be exactly those of the digest. Every net that the list does not touch becomes
 special, its wiring fixed, so the router works around it and moves nothing. Touched nets lose their wiring and are
 routed again on M2 to M5. The list's taps are chosen on nets wired on M1 to M5 in the tapeout DEF. A net with wiring
 on M6 or above keeps that wiring as held wiring. It may gain a load, whose branch is routed to a pin laid on the
