@@ -186,5 +186,5 @@ repeated the fault entries, and the record matched every figure::
 The 1.25 GHz A0 ECO fails at a release on its 'tool:' row, since a release allows no open item, and stays
 unreleased. The other five configurations are released.
 
-Not checked in R33: the hand-off views, which ``make handoff`` builds from layouts equal to R31's, where every
-hand-off check passed.
+``make handoff`` and ``make handoff-a1`` were then run in both grades on R33's layouts, each in 28 to 36 s, and
+each ended with ``handoff: views agree with the database``. The views are not committed.
