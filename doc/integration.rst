@@ -401,7 +401,9 @@ The A1 patch lists (``eco/a1/patch_wdu.tcl``, ``eco/a1/patch_wdu_1g25.tcl``) nam
 named them in the grade's tapeout database, and each has a digest (``eco/a1/start_wdu.txt``,
 ``eco/a1/start_wdu_1g25.txt``) of what it reads there: every instance that it names, with its master, place,
 orientation and the net on each pin, and every net that it touches, with its pins. The metal stage holds its start
-layout to the digest before its first operation and stops on the first difference, naming it. A new tapeout database
+layout to the digest before its first operation and stops on the first difference, naming it. A change elsewhere in
+the database, outside the objects that the list reads, passes this check and is judged only by the patch report and
+A1's sign-off. A new tapeout database
 (after a change of tools, libraries or the RTL) therefore needs its list written again: read the changed registers'
 gates and nets and the wiring layers of each tap from the new tapeout DEF, choose spares near them, write the list,
 then run ``make metal-digest`` (and ``GRADE=1g25``) to write the digest from the new start layout, and commit the
