@@ -67,7 +67,7 @@ fail. All were caught. The 1.1 GHz block's took 134 s, mostly the synthesis of t
    * - ``macro_gate_bypassed_in_layout``
      - The clock pin of ``u_tiles.u_tile0_hi.u_macro`` moved onto its gate's clock net in the routed database (both
        A0 blocks)
-     - ``make clock-targets``, which also finds the lead 91.7 ps instead of 50 to 70 ps
+     - ``make clock-targets``, which also finds that macro clocked 91.7 ps ahead of the registers, outside 50 to 70 ps
    * - ``spare_group_deleted``, ``spare_resized``
      - The middle spare group deleted with its tie nets, or the first group's ``NAND2x1`` given ``NAND2x1p5`` (both
        A0 blocks and both A1 layouts)
