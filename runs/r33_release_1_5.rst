@@ -34,8 +34,8 @@ Faults
 ------
 
 Each fault is planted by sign-off in a copy of the project and its build, and must make a passing check or test
-fail. All were caught. The 1.1 GHz block's took 134 s, mostly the synthesis of the planted RTL, and the others 4 to
-6 s::
+fail. All were caught. The 1.1 GHz block's took 134 s, mostly the crossing check on the planted netlist (49 s) and on
+a clean copy (63 s), after a synthesis of 19 s, and the others 4 to 6 s::
 
    PASS  faults       8 of 8 items passed, 134 s                                              (wdu)
            pass control_send_gate_open: the command exited with 2 and printed 'CONTROL SEND FAIL'
