@@ -269,7 +269,8 @@ test through concrete cases.
      - Taps are chosen on nets wired on M1 to M5 in the tapeout DEF. A net with upper-layer wiring keeps its A0
        wiring as held wiring, and only its new branch is routed.
      - R31 frozen check of A1 with M6 to M9 and V5 to V8 held, in both grades; the patch report's layers of each
-       touched net before and after
+       touched net before and after; fault entry ``start_gate_moved`` in both A1 configurations, which
+       shows the metal stage stopping on a start layout other than the DEF that the taps were read from (R33)
    * - ME-2
      - A ``dont_touch`` spare flop stops the clock tree builder whether or not its clock is tied, so neither grade's
        A0 would reach a routed layout.
@@ -302,8 +303,7 @@ test through concrete cases.
      - Each group holds four NOR4, a NAND4 and an AND4, and both tie polarities. The status term decodes
        ``status_copy``, and the release increment is gated without touching the sum. The patch takes 45 spares at
        1.1 GHz and 40 at 1.25 GHz.
-     - ``make spare-report``; the patch report's spares used and the slack of every path through them (R31); fault
-       entry ``start_gate_moved``, in both A1 configurations, for the list's hold on its start layout (R33)
+     - ``make spare-report``; the patch report's spares used and the slack of every path through them (R31)
    * - ME-6
      - A status set term on the sticky flop would keep the bit at 1 after a ``clk`` reset had cleared a saturated
        counter, since ``rst_n`` does not reset that ``pclk`` flop.
