@@ -320,3 +320,22 @@ Overflow is global-route overflow in tracks. A record of each run that decided s
      - 0
      - 183.4 x 214.9
      - ``r33_release_1_5``
+   * - R34
+     - both revisions of both grades to GDS, ECO and metal patch, whole sign-off of six configurations with record,
+       with the surviving mutants' proof targets; every DEF equal to R33's
+     - +57.6, +43.9 ECO, +41.8 A1; +15.5, +11.2 ECO, +11.4 A1 at 1.25 GHz
+     - 0
+     - +8.0, +8.0 ECO, +8.0 A1; +7.5, +8.1, +8.1 at 1.25 GHz
+     - 49 tracks, 48 at 1.25 GHz
+     - 0
+     - 183.4 x 214.9
+     - ``r34_release_1_6``
+   * - R35
+     - surviving mutants 12 and 20 against the design from reset, whole design and three units in an environment
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r35_surviving_mutants``
