@@ -381,6 +381,11 @@ project's own checks and the figures, and later commits of a release change only
      - R33, ``abe26da``
      - The design's own hazards as planted faults in sign-off, and a guard on the start layout of the A1 patch. No
        design change: every DEF equals R31's.
+   * - 1.6
+     - R34, ``38b4a28``
+     - The two surviving mutants answered (R35): mutant 12 by a worked case within the interface, mutant 20 by an
+       argument and a proof attempt that gave no answer. Targets compare each with the design from reset. No design
+       or bench change: every DEF equals R33's.
 
 RTL changes since the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
