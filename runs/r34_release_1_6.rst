@@ -86,4 +86,4 @@ and 4 of 4 in each A1. The project's own checks passed on all six layouts, as li
 CI
 --
 
-``.ci/run`` passed on a clean clone of ``38b4a28`` in 461 s, 9 of 9 steps.
+``.ci/run`` passed on clean clones of ``38b4a28`` (461 s) and ``791490f`` (596 s), 9 of 9 steps each.
