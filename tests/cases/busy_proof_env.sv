@@ -8,7 +8,9 @@ module busy_proof_env #(
   input  logic [1:0]  fill_tiles,
   input  logic [13:0] fill_bytes,
   input  logic [6:0]  row_bytes,
-  input  logic        row_ready,
+  input  logic        tile_rd_en,
+  input  logic [6:0]  tile_rd_addr,
+  input  logic [1:0]  tile_release,
   output logic        busy
 );
 
@@ -16,6 +18,7 @@ module busy_proof_env #(
   // counts add up to its byte count, and its rows are read in order
   logic         fill_done;
   logic         fill_target_q;
+  logic [4:0]   fill_wait_q;
   logic [13:0]  fill_limit;
   logic [13:0]  fill_byte_count;
   logic [8:0]   fill_words;
@@ -54,14 +57,32 @@ module busy_proof_env #(
   logic         stall;
   logic         row_valid;
   logic [511:0] row_data;
+  logic         row_ready;
+  logic         tile_rd_valid;
+  logic [511:0] tile_rd_data;
+  logic [1:0]   tile_ready;
+  logic [15:0]  read_error_count;
+  logic [15:0]  release_error_count;
+  logic [31:0]  row_count_written;
   logic         expand_busy;
   logic         pipeline_busy;
 
   // fills go to buffer 0, 1, 0, 1, each once the buffer is free
-  assign fill_done = fill_request && !reset && !buffer_busy[fill_target_q];
+  assign fill_done = fill_request && !reset && !buffer_busy[fill_target_q] && fill_wait_q == 5'd31;
   assign fill_limit = fill_tiles == 2'd0 ? 14'd4096 : 14'd8192;
   assign fill_byte_count = fill_bytes > fill_limit ? fill_limit : fill_bytes;
   assign fill_words = 9'((fill_byte_count + 14'd31) >> 5);
+
+  // the ingress takes no beat for a buffer that still holds a fill, and the
+  // sixteen bitmap beats of a fill come at most one in four cycles, so a fill
+  // ends more than 60 cycles after its buffer is free and after the last fill
+  always_ff @(posedge clk) begin
+    if (reset || fill_done || buffer_busy[fill_target_q]) begin
+      fill_wait_q <= 5'd0;
+    end else if (fill_wait_q != 5'd31) begin
+      fill_wait_q <= fill_wait_q + 5'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -177,6 +198,25 @@ module busy_proof_env #(
     .row_data       (row_data),
     .row_ready      (row_ready),
     .busy           (expand_busy)
+  );
+
+  // the tile store's back-pressure, with the array's reads and releases free
+  wdu_tile_store u_tiles (
+    .clk                 (clk),
+    .reset               (reset),
+    .scan_en             (1'b0),
+    .row_valid           (row_valid),
+    .row_data            (row_data),
+    .row_ready           (row_ready),
+    .tile_rd_en          (tile_rd_en),
+    .tile_rd_addr        (tile_rd_addr),
+    .tile_rd_valid       (tile_rd_valid),
+    .tile_rd_data        (tile_rd_data),
+    .tile_ready          (tile_ready),
+    .tile_release        (tile_release),
+    .read_error_count    (read_error_count),
+    .release_error_count (release_error_count),
+    .row_count           (row_count_written)
   );
 
 endmodule
