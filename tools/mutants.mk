@@ -6,8 +6,10 @@ MUTANT_LIBS = $(MUTANT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
   $(foreach vt,LVT RVT,$(foreach group,SIMPLE_$(vt)_SS_nldm_211120 INVBUF_$(vt)_SS_nldm_220122 AO_$(vt)_SS_nldm_211120 \
     OA_$(vt)_SS_nldm_211120,$(MUTANT_LIB_DIR)/asap7sc7p5t_$(group).lib.gz)) \
   $(foreach ram,fakeram_256x64 fakeram_256x128 fakeram7_64x256,$(MUTANT_LIB_DIR)/$(ram).lib)
-MUTANT_UNIT_LIBS = $(filter %_LVT_SS_nldm_220123.lib %_LVT_SS_nldm_211120.lib.gz %_LVT_SS_nldm_220122.lib.gz,$(MUTANT_LIBS))
-MUTANT_UNIT_FILES = rtl/wdu_fetch.sv rtl/wdu_realign.sv rtl/wdu_expand.sv rtl/wdu_clock_gate.sv
+MUTANT_UNIT_LIBS = $(filter %_LVT_SS_nldm_220123.lib %_LVT_SS_nldm_211120.lib.gz %_LVT_SS_nldm_220122.lib.gz \
+  %/fakeram7_64x256.lib,$(MUTANT_LIBS))
+MUTANT_UNIT_FILES = rtl/wdu_fetch.sv rtl/wdu_realign.sv rtl/wdu_expand.sv rtl/wdu_clock_gate.sv rtl/wdu_tile_store.sv \
+  rtl/wdu_sram_64x256.sv rtl/wdu_macro_clock_gate.sv
 MUTANT_12_PATCH ?= tests/cases/request_sync_stage1_unreset.patch
 MUTANT_20_PATCH ?= tests/cases/busy_value_term_lost.patch
 
@@ -45,8 +47,8 @@ mutant-proof-12: $(MUTANT_DIR)/ref/wdu.v
 	@grep -q '^exit 1$$' $(MUTANT_DIR)/12/job/eqcheck.log && \
 	  grep -q 'Found difference for PO: dma_ready ' $(MUTANT_DIR)/12/job/eqcheck.log
 
-# mutant 20: the whole design first, then the fetch, realign and expansion units in an environment that keeps
-# each fill's row counts equal to its byte count
+# mutant 20: the whole design first, then the fetch, realign, expansion and tile store units in an environment
+# that keeps each fill's row counts equal to its byte count and gives a fill the ingress's least duration
 mutant-proof-20: $(MUTANT_DIR)/ref/wdu.v
 	$(call mutant_whole,20,$(MUTANT_20_PATCH))
 	@grep -E 'Verdict|s wall' $(MUTANT_DIR)/20/job/eqcheck.log
@@ -54,7 +56,7 @@ mutant-proof-20: $(MUTANT_DIR)/ref/wdu.v
 	rm -rf $(MUTANT_DIR)/20/unit; \
 	mkdir -p $(MUTANT_DIR)/20/unit/synth $(MUTANT_DIR)/20/unit/job/in/lib; \
 	$(SYNTHESIS) ref --threads 4 --top busy_proof_env --lib $(MUTANT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
-	  --findings $(MUTANT_DIR)/20/unit/findings.txt -o $(MUTANT_DIR)/20/unit/job/in/ref.v \
+	  --lib $(MUTANT_LIB_DIR)/fakeram7_64x256.lib --findings $(MUTANT_DIR)/20/unit/findings.txt -o $(MUTANT_DIR)/20/unit/job/in/ref.v \
 	  tests/cases/busy_proof_env.sv $(MUTANT_UNIT_FILES) > $(MUTANT_DIR)/20/unit/ref.log 2>&1 || exit 1; \
 	$(SYNTHESIS) --top busy_proof_env $(foreach lib,$(MUTANT_UNIT_LIBS),--lib $(lib)) --threads 4 --same-polarity \
 	  --dont-use 'SDF*' --stages $(MUTANT_DIR)/20/unit/job/in/stages -o $(MUTANT_DIR)/20/unit/job/in/net.v \
