@@ -339,3 +339,13 @@ Overflow is global-route overflow in tracks. A record of each run that decided s
      -
      -
      - ``r35_surviving_mutants``
+   * - R36
+     - mutant 20 by induction over 45 lemmas in an environment with the tile store and the least fill time; the
+       R35 environment reached the mutant's state
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r36_mutant_20_induction``

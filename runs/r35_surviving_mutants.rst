@@ -135,3 +135,7 @@ register block's snapshot of ``busy`` and the tile store, whose ``row_ready`` it
 An undecided proof is no pass, so mutant 20 stays a survivor, answered only by the argument above. The bench was not
 changed: no sequence at the ports was found that reaches the state, and the bench already reads ``STATUS.BUSY`` at 1
 with both tiles held and the next fill waiting.
+
+R36 found a gap in the second point of the argument above: a fill with no value words is passed by the value
+stream without being started, and the environment described here does reach the state, so no proof in it could
+succeed. R36 corrects the environment and proves the property by induction.
