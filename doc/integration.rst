@@ -383,9 +383,9 @@ project's own checks and the figures, and later commits of a release change only
        design change: every DEF equals R31's.
    * - 1.6
      - R34, ``38b4a28``
-     - The two surviving mutants answered (R35): mutant 12 by a worked case within the interface, mutant 20 by an
-       argument and a proof attempt that gave no answer. Targets compare each with the design from reset. No design
-       or bench change: every DEF equals R33's.
+     - The two surviving mutants answered: mutant 12 by a worked case within the interface (R35), mutant 20 by an
+       induction proof that its state is not reached from reset (R36). No design or bench change: every DEF equals
+       R33's.
 
 RTL changes since the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
