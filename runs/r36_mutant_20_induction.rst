@@ -56,7 +56,8 @@ The corrected environment
 
 ``tests/cases/busy_proof_env.sv`` now instantiates ``wdu_tile_store`` with the array's read and release inputs
 free, in place of the free ``row_ready``, and a fill is done only 31 cycles after its buffer is free and after the
-last fill. Everything else is as in R35. The equivalence jobs of ``make mutant-proof-20`` were run again on it:
+last fill. Everything else is as in R35. The equivalence jobs of ``make mutant-proof-20`` were run again on it, on a
+clean clone of ``7ed709d``:
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +67,7 @@ last fill. Everything else is as in R35. The equivalence jobs of ``make mutant-p
      - Wall time
      - Result
    * - Whole design
-     - 879 s
+     - 881 s
      - No answer, the search used up its share of the budget
    * - Units in the corrected environment
      - 177 s
