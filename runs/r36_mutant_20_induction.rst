@@ -5,8 +5,9 @@ R35 argued that mutant 20, the value queue's term of the fetch unit's ``busy`` s
 only in a state that no port sequence reaches, and the equivalence checker gave no answer on it. Work on a proof
 showed that the environment of that job was too loose: in it the state is reached, so no checker could have proved
 the two designs equal there. The environment was corrected, the equivalence checker again gave no answer, and a
-k-induction over 45 lemmas proved the property in the corrected environment, with the files of commit ``b1d951b``. The
-RTL, the bench, the mutant draw and the release 1.6 layouts are unchanged.
+k-induction over 45 lemmas proved the property in the corrected environment, on a clean clone of ``e01eb22``. A
+second proof shows that the ingress never ends a fill sooner than the environment allows. The RTL, the bench, the
+mutant draw and the release 1.6 layouts are unchanged.
 
 The state in the old environment
 --------------------------------
@@ -47,9 +48,9 @@ reasons that the old environment left out:
   by its 64th write, which moves the writes to the other tile, and a read that holds the write needs the tile being
   written to be ready. Fills hold whole tiles, so the last rows of X never wait in the queue.
 * The ingress raises ``dma_ready`` only for a free buffer, and a fill has at least 16 bitmap beats, one in four
-  cycles, so a fill ends more than 60 cycles after its buffer is free. X's last eight rows pop within about 12
-  cycles of that, all of its words being read, after which a read of B is free to start. C's first word needs
-  ``enable``, and in that cycle B is read too.
+  cycles, so a fill ends more than 60 cycles after its buffer is free. X's last eight rows pop within 12 cycles of
+  that, all of its words being read, after which a read of B is free to start. C's first word needs ``enable``, and
+  in that cycle B is read too.
 
 The corrected environment
 -------------------------
@@ -97,21 +98,35 @@ lemmas that make it inductive:
 one job a lemma, each by induction over one clock edge: all lemmas hold before the edge, the earlier lemmas hold
 after it, and the lemma is shown after it. Taken in order, the jobs show that the lemmas together hold after every
 edge from any state in which they hold, and they hold in every state from the first reset on (the reset state is
-checked by the same step). On a clean clone of ``b1d951b`` all 45 passed, most in 2 to 5 s; the slowest were the
-popped fill's bytes (158 s), the other fill's bytes (152 s), the remainders (38 s) and the words (16 s). The whole
-target took 197 s with 12 jobs. From its output::
+checked by the same step). On a clean clone of ``e01eb22`` all 45 passed, most in 2 to 5 s; the slowest were the
+popped fill's bytes (142 s), the other fill's bytes (155 s), the remainders (32 s) and the words (15 s). The whole
+target, the fill time proof below included, took 247 s with 12 jobs. From its output::
 
-   lemma 16: PASS 38 s
-   lemma 27: PASS 158 s
+   lemma 16: PASS 32 s
+   lemma 27: PASS 142 s
    lemma 42: PASS 3 s
-   lemma 43: PASS 152 s
+   lemma 43: PASS 155 s
    PASS all 45 lemmas proved, the property (42) among them
-   property 42 from reset: FAIL 28 s
+   property 42 from reset: FAIL 35 s
    PASS the property fails, as it must
+   [build/proofs/fill_time_prove] DONE (PASS, rc=0)
+   [build/proofs/fill_time_fault] DONE (FAIL, rc=2)
 
 The check was seen to fail on a fault. ``tests/cases/bitmap_start_enable_only.patch`` stops a started fill's
 bitmap stream when ``enable`` drops; a bounded search of the property alone from reset found it false in step 79
-(about 39 cycles, two steps a cycle), in 28 s, and the target's second part passes only on that failure.
+(about 39 cycles, two steps a cycle), in 35 s, and the target's second part passes only on that failure.
+
+The least fill time
+-------------------
+
+The environment's fill time is proved on the ingress RTL by the last step of the same target.
+``tests/cases/fill_time_check.sv`` binds to ``wdu_ingress``, counts cycles as the environment does, since the last
+fill or since the next fill's buffer was last busy, and asserts that every ``fill_done`` comes with the count at 31,
+the buffer free and the expected buffer. The buffer-busy inputs may rise only in the cycle after a fill to that
+buffer is done, as the fetch unit sets them, and the value count verdict is left free, so every fill's verdict is
+covered. ABC's property-directed reachability proved it in 41 s (``tests/cases/fill_time.sby``, task ``prove``).
+With ``tests/cases/ingress_holdoff_removed.patch``, which lets bitmap beats come in every cycle, the bounded search
+found it false in step 47 (task ``fault``).
 
 Before and after
 ----------------
@@ -134,14 +149,17 @@ Before and after
      - no answer, 177 s
    * - Induction, 45 lemmas
      - not run
-     - all proved, 197 s
+     - all proved, 247 s with the fill time
+   * - Least fill time of the ingress
+     - argued
+     - proved, 41 s
 
 What the proof leaves out
 -------------------------
 
 The proof holds in the environment. The ingress is replaced by good fills of 64 to 256 rows that arrive at least 31
-cycles after their buffer is free, which the argument above derives from the ingress RTL but no proof checks. The
-bitmap macros are replaced by row counts that add up to each fill's bytes, and the value data are 0, which the
-property does not read. The register block, which captures ``busy`` into ``STATUS.BUSY``, and the scan mode are
+cycles after their buffer is free, which the fill time proof checks on the ingress RTL; that its good fills carry
+row counts that add up to their bytes is the ingress's fill check, which the bench covers and no proof does. The
+bitmap macros are replaced by those row counts, and the value data are 0, which the property does not read. The register block, which captures ``busy`` into ``STATUS.BUSY``, and the scan mode are
 left out. Sign-off's mutant check still draws mutant 20 and counts it as a survivor, since no bench run can fail on
 it.
