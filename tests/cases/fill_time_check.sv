@@ -14,7 +14,6 @@ module fill_time_check (
   logic       armed = 1'b0;
 
   // cycles since the last fill or since the next fill's buffer was last busy, as the proof environment counts them
-
   always_ff @(posedge clk) begin
     if (reset) armed <= 1'b1;
     busy_q <= buffer_busy;
