@@ -8,8 +8,8 @@ MUTANT_LIBS = $(MUTANT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
   $(foreach ram,fakeram_256x64 fakeram_256x128 fakeram7_64x256,$(MUTANT_LIB_DIR)/$(ram).lib)
 MUTANT_UNIT_LIBS = $(filter %_LVT_SS_nldm_220123.lib %_LVT_SS_nldm_211120.lib.gz %_LVT_SS_nldm_220122.lib.gz \
   %/fakeram7_64x256.lib,$(MUTANT_LIBS))
-MUTANT_UNIT_FILES = rtl/wdu_fetch.sv rtl/wdu_realign.sv rtl/wdu_expand.sv rtl/wdu_clock_gate.sv rtl/wdu_tile_store.sv \
-  rtl/wdu_sram_64x256.sv rtl/wdu_macro_clock_gate.sv
+# the units of the proof environment, as mk/proofs.mk lists them
+MUTANT_UNIT_FILES = $(PROOF_UNITS)
 MUTANT_12_PATCH ?= tests/cases/request_sync_stage1_unreset.patch
 MUTANT_20_PATCH ?= tests/cases/busy_value_term_lost.patch
 
