@@ -83,10 +83,10 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
-# sustained rate at 50% density
+# sustained rate at 50% density: one dense row per cycle
 [[goal]]
 figure = "bench_rows_per_kcycle"
-min = 990
+min = 1000
 
 # outline frozen with the RTL: die 183.384 x 214.920 um
 [[goal]]
