@@ -102,6 +102,10 @@ module wdu_tb;
   int unsigned read_latency_max = 0;
   wdu_ref      model = new();
 
+  // a scan shift holds the functional inputs or drives them at random
+  bit          shift_inputs_random = 1'b1;
+  bit          shift_edge_prev = 1'b0;
+
   task automatic fail(string msg);
     if (finished) return;
     errors++;
@@ -134,12 +138,17 @@ module wdu_tb;
   localparam real SAMPLE_SKEW_NS = 0.05;
   localparam real PCLK_SKEW_NS = 0.5;
 
-  initial begin
+  // a new period takes effect from the next rising edge
+  task automatic set_clk_period(real ns);
     int unsigned period_ps;
-    void'($value$plusargs("period_ns=%f", period_ns));
-    period_ps   = $rtoi(period_ns * 1000.0 + 0.5);
+    period_ps   = $rtoi(ns * 1000.0 + 0.5);
     clk_high_ns = (period_ps / 2) / 1000.0;
     clk_low_ns  = (period_ps - period_ps / 2) / 1000.0;
+  endtask
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    set_clk_period(period_ns);
     #(clk_low_ns);
     // the run ends when the clocks stop, so that the verdict is the last line
     while (!finished) begin
@@ -211,7 +220,8 @@ module wdu_tb;
   bit [543:0]  act_hist1, act_hist2, act_hist3;
 
   always @(negedge clk) begin
-    for (int i = 0; i < 17; i++) act_in[32*i +: 32] = $urandom();
+    if (scan_en !== 1'b1 || shift_inputs_random)
+      for (int i = 0; i < 17; i++) act_in[32*i +: 32] = $urandom();
   end
 
   // clk-domain monitor and model
@@ -264,6 +274,15 @@ module wdu_tb;
     bit rst_now;
     rst_now = (rst_n === 1'b1);
     loose = clk_in_reset || !rst_now || !rst_s_cur;
+
+    // nothing is judged after a scan shift until a reset has acted, and the
+    // activation ranks hold shifted data until two edges have passed
+    if (scan_en !== 1'b0 || scan_mode !== 1'b0) clk_armed = 1'b0;
+    if (shift_edge_prev) begin
+      act_count = 0;
+      act_matches = '{0, 0, 0};
+    end
+    shift_edge_prev = (scan_en !== 1'b0);
 
     // activation bus: two ranks, no reset
     if (act_count >= 2 && act_out !== act_hist2)
@@ -442,6 +461,7 @@ module wdu_tb;
     bit prst_now;
     prst_now = (presetn === 1'b1);
     loose = pclk_in_reset || !prst_now || !prst_s_cur;
+    if (scan_en !== 1'b0 || scan_mode !== 1'b0) pclk_armed = 1'b0;
 
     if (pclk_in_reset) begin
       if (apb_pready !== 1'b0) fail($sformatf("apb_pready %b in reset", apb_pready));
@@ -654,6 +674,19 @@ module wdu_tb;
   bit dma_abort = 1'b0;
 
   always @(negedge clk) begin
+    if (scan_en === 1'b1) begin
+      if (shift_inputs_random) begin
+        dma_valid = $urandom_range(1);
+        dma_kind  = $urandom_range(1);
+        dma_last  = $urandom_range(1);
+        for (int i = 0; i < 8; i++) dma_data[32*i +: 32] = $urandom();
+      end
+    end else begin
+      dma_port_step();
+    end
+  end
+
+  task automatic dma_port_step();
     if (dma_abort) begin
       dma_abort = 1'b0;
       dma_took = 1'b0;
@@ -678,7 +711,7 @@ module wdu_tb;
         for (int i = 0; i < 8; i++) dma_data[32*i +: 32] = $urandom();
       end
     end
-  end
+  endtask
 
   task automatic send(wdu_fill f);
     foreach (f.beats[k]) dma_queue.push_back(f.beats[k]);
@@ -747,6 +780,19 @@ module wdu_tb;
   endfunction
 
   always @(negedge clk) begin
+    if (scan_en === 1'b1) begin
+      if (shift_inputs_random) begin
+        tile_rd_en = $urandom_range(1);
+        tile_rd_addr = $urandom();
+        tile_release = $urandom();
+        scan_in = $urandom();
+      end
+    end else begin
+      tile_reader_step();
+    end
+  end
+
+  task automatic tile_reader_step();
     tile_rd_en = 1'b0;
     tile_rd_addr = $urandom();
     tile_release = '0;
@@ -823,7 +869,7 @@ module wdu_tb;
         end
       end
     end
-  end
+  endtask
 
   task automatic tile_op(int unsigned at, bit en, bit [6:0] addr, bit [1:0] release_bits);
     tile_op_t op;
@@ -1373,6 +1419,60 @@ module wdu_tb;
     check_regs();
   endtask
 
+  // a scan shift at 10 ns on both clocks in the middle of traffic, then both
+  // resets; no assertion may fire, and the block must work again afterwards
+  task automatic scan_shift_in_traffic(bit random_inputs);
+    int unsigned shift_cycles = $urandom_range(400, 50);
+    int unsigned tiles = tiles_ready_count;
+    int unsigned good = model.good_fills;
+    reader_mode_t mode = reader_mode;
+
+    // two sparse fills wait in the buffers behind two held tiles; once the
+    // tiles are released the shift starts within the first of them, while
+    // value words of the second are already prefetched, so that rows flow
+    // across a fill boundary during the shift
+    reader_mode = READER_EAGER;
+    reader_hold = 1'b1;
+    set_enable(1'b1);
+    repeat (4) send(fill_uniform(64, $urandom_range(16, 1), random_order()));
+    wait_tiles(tiles + 2);
+    wait_good(good + 4);
+    while (reader_held.size() < 2) wait_cycles(1);
+    reader_hold = 1'b0;
+    wait_cycles($urandom_range(60, 20));
+
+    // shift
+    @(negedge clk);
+    shift_inputs_random = random_inputs;
+    scan_en = 1'b1;
+    scan_mode = 1'b1;
+    set_clk_period(10.0);
+    dma_queue.delete();
+    tile_ops.delete();
+    repeat (shift_cycles) @(negedge clk);
+    note($sformatf("%0d shift cycles, inputs %s", shift_cycles, random_inputs ? "random" : "held"));
+
+    // functional mode, then both resets in one instant
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    set_clk_period(period_ns);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    abort_traffic();
+    repeat (reset_cycles - 1) @(negedge clk);
+    rst_n = 1'b1;
+    while (prst_low_edges < reset_cycles) @(negedge pclk);
+    presetn = 1'b1;
+    wait_out_of_reset();
+    clear_err_bits();
+
+    set_enable(1'b1);
+    send(fill_random(random_order()));
+    wait_drained();
+    check_regs();
+    reader_mode = mode;
+  endtask
+
   task automatic test_stress();
     beat_t beats[$];
     string what;
@@ -1403,6 +1503,10 @@ module wdu_tb;
     set_enable(1'b1);
     wait_drained(60000);
     check_regs();
+
+    // scan shifts in traffic, with the inputs held and then at random
+    scan_shift_in_traffic(1'b0);
+    scan_shift_in_traffic(1'b1);
   endtask
 
   task automatic wait_ops_done();
