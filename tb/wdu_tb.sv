@@ -106,6 +106,10 @@ module wdu_tb;
   bit          shift_inputs_random = 1'b1;
   bit          shift_edge_prev = 1'b0;
 
+  // a tile that becomes ready while this is set belongs to a fill that started
+  // to drain without ENABLE
+  bit          drain_forbidden = 1'b0;
+
   task automatic fail(string msg);
     if (finished) return;
     errors++;
@@ -407,6 +411,7 @@ module wdu_tb;
         string msg;
         msg = model.tile_ready_rise(t);
         if (msg != "") fail(msg);
+        if (drain_forbidden) fail($sformatf("tile %0d became ready, but no fill may start to drain now", t));
         if (int'(cyc) < released_at[t] + 65)
           fail($sformatf("tile %0d ready again %0d cycles after its release", t, int'(cyc) - released_at[t]));
         tiles_ready_count++;
@@ -1684,6 +1689,9 @@ module wdu_tb;
     reader_hold = 1'b0;
     wait_drained();
     check_regs();
+
+    // ENABLE cleared by CTRL behind a fill that holds both tiles
+    enable_cleared_behind_fill(1'b0);
   endtask
 
   // rst_n alone in traffic; a DMA beat, a tile read and a release in the first cycle after it
@@ -1721,6 +1729,58 @@ module wdu_tb;
     end
     wait_ops_done();
     reader_mode = mode;
+  endtask
+
+  // a fill whose last tile waits for a free one, and a second fill checked
+  // behind it; once ENABLE is cleared by a CTRL write or by presetn the first
+  // fill must still finish and the second must wait
+  task automatic enable_cleared_behind_fill(bit by_reset);
+    wdu_fill first = new();
+    wdu_fill second = new();
+    int unsigned good;
+    int unsigned tiles;
+
+    // the first fill goes to buffer 0 and the second to buffer 1
+    set_enable(1'b1);
+    reader_mode = READER_EAGER;
+    if (model.good_fills % 2 == 1) begin
+      send(fill_total(64, $urandom_range(256), random_order()));
+      wait_drained();
+    end
+    repeat (64) first.add_random_row(8);
+    repeat (128) first.add_row('0);
+    first.build(random_order());
+    repeat (64) second.add_random_row(16);
+    second.build(random_order());
+
+    // both tiles held by the first fill, the second checked
+    reader_hold = 1'b1;
+    good = model.good_fills;
+    tiles = tiles_ready_count;
+    send(first);
+    send(second);
+    wait_tiles(tiles + 2);
+    wait_good(good + 2);
+    while (reader_held.size() < 2) wait_cycles(1);
+    wait_cycles(200);
+
+    if (by_reset) pclk_reset(reset_cycles);
+    else apb_write(A_CTRL, 32'h0);
+    #(1000.0);
+    check_reg(A_STATUS, 32'h0, 32'h0000_0200, " STATUS.ENABLED after ENABLE was cleared");
+
+    // the first fill's last tile follows the release, then nothing more
+    reader_hold = 1'b0;
+    wait_tiles(tiles + 3);
+    drain_forbidden = 1'b1;
+    while (!reader_idle()) wait_cycles(1);
+    wait_cycles(200);
+    check_regs(2'b10, 1'b1);
+
+    drain_forbidden = 1'b0;
+    set_enable(1'b1, 1'b0);
+    wait_drained();
+    check_regs();
   endtask
 
   task automatic hold_both_tiles_and_stall();
@@ -1851,6 +1911,9 @@ module wdu_tb;
       clear_err_bits();
       check_regs();
     end
+
+    // ENABLE cleared by presetn behind a fill that holds both tiles
+    enable_cleared_behind_fill(1'b1);
   endtask
 
   task automatic test_reset_sweep();
