@@ -44,7 +44,7 @@
       "+test=stress +seed=7",
       "+test=tileport +seed=8",
       "+test=regs +seed=9",
-      "+test=resets +seed=10",
+      "+test=resets +seed=10 +verilator+rand+reset+1",
       "+test=reset_sweep +seed=11",
       "+test=reset_phase +seed=12"
     ]

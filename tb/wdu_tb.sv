@@ -999,11 +999,13 @@ module wdu_tb;
   // the other domain as it started until that domain's own reset
   task automatic power_up(int unsigned clk_cycles = 6, int unsigned pclk_cycles = 5, string order = "both",
                           bit accesses = 1'b0);
+    // a reset that starts between two edges is held by counting its rising
+    // edges, so that a power-up later in a run is as long as one at time 0
     case (order)
       "clk_first": begin
         presetn = 1'b1;
         rst_n = 1'b0;
-        repeat (clk_cycles) @(negedge clk);
+        while (rst_low_edges < clk_cycles) @(negedge clk);
         rst_n = 1'b1;
         // the pclk domain has not been reset, so CTRL is not yet defined
         if (accesses) accesses_after_clk_reset(1'b0);
@@ -1016,7 +1018,7 @@ module wdu_tb;
       "pclk_first": begin
         rst_n = 1'b1;
         presetn = 1'b0;
-        repeat (pclk_cycles) @(negedge pclk);
+        while (prst_low_edges < pclk_cycles) @(negedge pclk);
         presetn = 1'b1;
         if (accesses) access_after_pclk_reset($urandom_range(1));
         @(negedge clk);
@@ -1030,12 +1032,12 @@ module wdu_tb;
         presetn = 1'b0;
         fork
           begin
-            repeat (clk_cycles) @(negedge clk);
+            while (rst_low_edges < clk_cycles) @(negedge clk);
             rst_n = 1'b1;
             if (accesses) accesses_after_clk_reset(1'b1);
           end
           begin
-            repeat (pclk_cycles) @(negedge pclk);
+            while (prst_low_edges < pclk_cycles) @(negedge pclk);
             presetn = 1'b1;
             if (accesses) access_after_pclk_reset($urandom_range(1));
           end
@@ -1783,6 +1785,42 @@ module wdu_tb;
     check_regs();
   endtask
 
+  // both resets in one instant, presetn held for 100 to 300 cycles, and a fill
+  // offered from the end of rst_n; the clk domain must take ENABLE = 0, so the
+  // fill waits for ENABLE to be written again. At power-up both resets are
+  // already low from time 0.
+  task automatic resets_together_enable_clear(bit at_power_up);
+    int unsigned pclk_cycles = $urandom_range(300, 100);
+    drain_forbidden = 1'b1;
+    if (!at_power_up) begin
+      @(negedge clk);
+      rst_n = 1'b0;
+      presetn = 1'b0;
+    end
+    abort_traffic();
+    repeat (reset_cycles - 1) @(negedge clk);
+    rst_n = 1'b1;
+    dma_start_cyc = cyc + 2;
+    send(fill_total(64, $urandom_range(2048), random_order()));
+    while (prst_low_edges < pclk_cycles) @(negedge pclk);
+    presetn = 1'b1;
+    note($sformatf("presetn held %0d pclk cycles", pclk_cycles));
+
+    // the fill is taken but not drained
+    wait_out_of_reset();
+    wait_good(1, 2000);
+    settle();
+    check_reg(A_STATUS, 32'h0000_0010, 32'h0000_02F0, " STATUS after both resets");
+    wait_cycles(150);
+    check_reg(A_STATUS, 32'h0000_0010, 32'h0000_02F0, " STATUS after both resets");
+
+    drain_forbidden = 1'b0;
+    set_enable(1'b1, 1'b0);
+    wait_drained();
+    clear_err_bits();
+    check_regs();
+  endtask
+
   task automatic hold_both_tiles_and_stall();
     reader_mode = READER_EAGER;
     reader_hold = 1'b1;
@@ -1797,6 +1835,7 @@ module wdu_tb;
   endtask
 
   task automatic test_resets();
+    resets_together_enable_clear(1'b1);
     power_up_min();
     reader_mode = READER_EAGER;
 
@@ -1914,6 +1953,11 @@ module wdu_tb;
 
     // ENABLE cleared by presetn behind a fill that holds both tiles
     enable_cleared_behind_fill(1'b1);
+
+    // both resets in one instant with ENABLE = 1 in the clk domain
+    set_enable(1'b1);
+    wait_drained();
+    resets_together_enable_clear(1'b0);
   endtask
 
   task automatic test_reset_sweep();
