@@ -1182,7 +1182,7 @@ module wdu_tb;
   endtask
 
   task automatic test_density();
-    int unsigned densities[4] = '{0, 25, 75, 100};
+    int unsigned densities[5] = '{0, 25, 50, 75, 100};
     power_up();
     reader_mode = READER_EAGER;
     foreach (densities[i]) begin
@@ -1204,6 +1204,14 @@ module wdu_tb;
       $display("FIGURE rows_per_kcycle_d%0d %0.1f", d, rate);
       if (rate < 0.98 * expected || rate > 1.02 * expected)
         fail($sformatf("%0d%% density: %0.1f rows per kilocycle, %0.1f expected", d, rate, expected));
+
+      // up to 50% the reader takes each tile whole from its first ready cycle,
+      // so every tile must follow the one before by exactly 64 cycles
+      if (per_row <= 32)
+        for (int i = first + 1; i < first + tiles; i++)
+          if (tile_event_cycle[i] - tile_event_cycle[i - 1] != 64)
+            fail($sformatf("%0d%% density: tile %0d of %0d ready %0d cycles after the one before, 64 expected",
+                           d, i - first, tiles, tile_event_cycle[i] - tile_event_cycle[i - 1]));
       wait_drained();
       set_enable(1'b0);
     end
