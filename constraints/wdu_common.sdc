@@ -83,8 +83,8 @@ set reset_inputs [get_ports {rst_n presetn}]
 set_input_delay {*}$clk_ports 0 [get_ports rst_n]
 set_input_delay {*}$pclk_ports 0 [get_ports presetn]
 # rst_n and presetn are asserted asynchronously and enter the reset synchronizers (in shift mode they reach
-# the registers directly), so their paths are bounded to one clk period. The zero input delays above only
-# give the timer a start point for this bound.
+# the registers directly), and presetn also a two-flop synchronizer on clk, so their paths are bounded to one clk
+# period. The zero input delays above only give the timer a start point for this bound.
 set_max_delay -from $reset_inputs -ignore_clock_latency $clk_period
 # presetn also reaches the APB outputs through the test-mode select of the pclk reset synchronizer, directly in shift
 # mode. In functional mode that select is a library cell whose presetn input case analysis on scan_mode cuts, but

@@ -78,6 +78,7 @@ module wdu #(
   logic         bitmap_head_tag;
   logic         bitmap_pop;
   logic [3:0]   value_count;
+  logic         value_arriving;
   logic [767:0] value_head;
   logic [2:0]   value_head_tag;
   logic [1:0]   value_pop;
@@ -90,6 +91,7 @@ module wdu #(
   logic         stall;
 
   logic         row_valid;
+  logic         next_row_valid;
   logic [511:0] row_data;
   logic         row_ready;
 
@@ -155,6 +157,7 @@ module wdu #(
     .clk                  (clk),
     .reset                (reset),
     .scan_en              (scan_en),
+    .scan_mode            (scan_mode),
     .bitmap_write         (bitmap_write),
     .bitmap_write_buffer  (bitmap_write_buffer),
     .bitmap_write_address (bitmap_write_address),
@@ -180,6 +183,7 @@ module wdu #(
     .clk                 (clk),
     .reset               (reset),
     .scan_en             (scan_en),
+    .scan_mode           (scan_mode),
     .enable              (drain_enable),
     .fill_done           (fill_done),
     .fill_done_buffer    (fill_done_buffer),
@@ -201,6 +205,7 @@ module wdu #(
     .bitmap_head_tag     (bitmap_head_tag),
     .bitmap_pop          (bitmap_pop),
     .value_count         (value_count),
+    .value_arriving      (value_arriving),
     .value_head          (value_head),
     .value_head_tag      (value_head_tag),
     .value_pop           (value_pop),
@@ -217,6 +222,7 @@ module wdu #(
     .clk               (clk),
     .reset             (reset),
     .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
     .bitmap_head_valid (bitmap_head_valid),
     .bitmap_head       (bitmap_head),
     .bitmap_head_count (bitmap_head_count),
@@ -224,6 +230,7 @@ module wdu #(
     .bitmap_head_tag   (bitmap_head_tag),
     .bitmap_pop        (bitmap_pop),
     .value_count       (value_count),
+    .value_arriving    (value_arriving),
     .value_head        (value_head),
     .value_head_tag    (value_head_tag),
     .value_pop         (value_pop),
@@ -247,6 +254,7 @@ module wdu #(
     .realign_index  (realign_index),
     .stall          (stall),
     .row_valid      (row_valid),
+    .next_row_valid (next_row_valid),
     .row_data       (row_data),
     .row_ready      (row_ready),
     .busy           (expand_busy)
@@ -257,7 +265,9 @@ module wdu #(
     .clk                 (clk),
     .reset               (reset),
     .scan_en             (scan_en),
+    .scan_mode           (scan_mode),
     .row_valid           (row_valid),
+    .next_row_valid      (next_row_valid),
     .row_data            (row_data),
     .row_ready           (row_ready),
     .tile_rd_en          (tile_rd_en),
@@ -277,6 +287,7 @@ module wdu #(
   ) u_regs (
     .pclk                (pclk),
     .preset              (preset),
+    .presetn             (presetn),
     .scan_en             (scan_en),
     .apb_psel            (apb_psel),
     .apb_penable         (apb_penable),

@@ -2,6 +2,7 @@ module wdu_buffers (
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
+  input  logic         scan_mode,
 
   input  logic         bitmap_write,
   input  logic         bitmap_write_buffer,
@@ -121,11 +122,12 @@ module wdu_buffers (
   assign bitmap_read_data = bitmap_read_buffer_q ? bitmap_data[1] : bitmap_data[0];
   assign value_read_data = value_read_buffer_q ? {value_data_hi[1], value_data_lo[1]} : {value_data_hi[0], value_data_lo[0]};
 
-  // single-port macros, judged after a first reset cycle
+  // single-port macros, judged from a reset outside test mode on
   bit reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (reset) reset_seen <= 1'b1;
+    if (scan_en || scan_mode) reset_seen <= 1'b0;
+    else if (reset) reset_seen <= 1'b1;
   end
 
   bitmap_port_conflict: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) (bitmap_write_select & bitmap_read_select) == 2'b00);

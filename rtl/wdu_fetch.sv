@@ -4,6 +4,7 @@ module wdu_fetch #(
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
+  input  logic         scan_mode,
   input  logic         enable,
 
   input  logic         fill_done,
@@ -29,6 +30,7 @@ module wdu_fetch #(
   input  logic         bitmap_pop,
 
   output logic [3:0]   value_count,
+  output logic         value_arriving,
   output logic [767:0] value_head,
   output logic [2:0]   value_head_tag,
   input  logic [1:0]   value_pop,
@@ -142,7 +144,7 @@ module wdu_fetch #(
           if ((value_skip || (value_read && value_last_word)) && value_buffer_q == b[0]) begin
             pending_value_q[b] <= 1'b0;
           end
-          if ((bitmap_read && bitmap_buffer_q == b[0]) || (value_read && value_buffer_q == b[0])) begin
+          if (bitmap_read && bitmap_buffer_q == b[0]) begin
             started_q[b] <= 1'b1;
           end
         end
@@ -151,7 +153,9 @@ module wdu_fetch #(
   end
 
   // bitmap read issue
-  // a fill that either stream has begun must finish even after enable drops
+  // a fill whose first bitmap has been read must finish even after enable
+  // drops. The value stream runs ahead into the next fill's words, so its
+  // reads do not start a fill.
   assign bitmap_may_start = enable || started_q[bitmap_buffer_q];
   assign bitmap_last_row = bitmap_address_q == {fill_tiles_q[bitmap_buffer_q], 6'h3f};
   assign bitmap_read = pending_bitmap_q[bitmap_buffer_q]
@@ -414,6 +418,7 @@ module wdu_fetch #(
   end
 
   assign value_count = value_count_q;
+  assign value_arriving = f1_value_valid_q;
 
   assign busy = f1_bitmap_valid_q
              || f2_bitmap_valid_q
@@ -424,11 +429,13 @@ module wdu_fetch #(
 
   // queue bounds
   // judged only after a first reset cycle, because a random start state breaks
-  // them before reset has acted
+  // them before reset has acted. A shift leaves the state undefined until the
+  // next reset, so test mode disarms them.
   bit reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (reset) reset_seen <= 1'b1;
+    if (scan_en || scan_mode) reset_seen <= 1'b0;
+    else if (reset) reset_seen <= 1'b1;
   end
 
   always_ff @(posedge clk) begin

@@ -2,6 +2,7 @@ module wdu_realign (
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
+  input  logic         scan_mode,
 
   input  logic         bitmap_head_valid,
   input  logic [63:0]  bitmap_head,
@@ -11,6 +12,7 @@ module wdu_realign (
   output logic         bitmap_pop,
 
   input  logic [3:0]   value_count,
+  input  logic         value_arriving,
   input  logic [767:0] value_head,
   input  logic [2:0]   value_head_tag,
   output logic [1:0]   value_pop,
@@ -38,6 +40,7 @@ module wdu_realign (
   logic [1:0]   words_needed;
   logic         words_present;
   logic         issue;
+  logic         draining_q;
 
   logic [7:0]   head_byte [96];
   logic [7:0]   shift16 [80];
@@ -62,7 +65,17 @@ module wdu_realign (
   assign whole_words = byte_end[6:5];
   assign words_needed = whole_words + 2'(byte_end[4:0] != 5'd0);
   assign words_present = 4'(words_needed) <= value_count;
-  assign issue = bitmap_head_valid && words_present && !stall;
+  assign issue = bitmap_head_valid && words_present && !stall && (draining_q || !value_arriving);
+
+  // a drain that starts from an empty bitmap queue waits until the value
+  // stream has stopped reading, so that rows denser than 32 bytes later on
+  // find the whole value queue ahead of them
+  always_ff @(posedge clk) begin
+    if (reset || !bitmap_head_valid)
+      draining_q <= 1'b0;
+    else if (issue)
+      draining_q <= 1'b1;
+  end
 
   // the fill's last row also drops the padding of its last word
   assign bitmap_pop = issue;
@@ -146,11 +159,13 @@ module wdu_realign (
 
   assign busy = realign_valid_q || expand_busy;
 
-  // every word a row uses belongs to its own fill
+  // every word a row uses belongs to its own fill, judged from a reset outside
+  // test mode on
   bit reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (reset) reset_seen <= 1'b1;
+    if (scan_en || scan_mode) reset_seen <= 1'b0;
+    else if (reset) reset_seen <= 1'b1;
   end
 
   always_ff @(posedge clk) begin

@@ -3,6 +3,7 @@ module wdu_regs #(
 ) (
   input  logic        pclk,
   input  logic        preset,
+  input  logic        presetn,
   input  logic        scan_en,
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -218,6 +219,7 @@ module wdu_regs #(
   logic control_request_synced;
   logic control_ack;
   logic control_capture;
+  logic pclk_running;
 
   wdu_sync u_control_request_sync (
     .clk(clk),
@@ -226,7 +228,18 @@ module wdu_regs #(
     .data_out(control_request_synced)
   );
 
-  assign control_capture = control_request_synced & ~control_ack;
+  // presetn is taken straight from its port, because the pclk reset
+  // synchronizer and a round launched before it took effect are slower than a
+  // whole clk reset. Its copy resets to presetn low, and it passes its first
+  // high sample in the same cycle as the request synchronizer.
+  wdu_sync u_presetn_sync (
+    .clk(clk),
+    .reset(reset),
+    .data_in(presetn),
+    .data_out(pclk_running)
+  );
+
+  assign control_capture = control_request_synced & ~control_ack & pclk_running;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -235,7 +248,9 @@ module wdu_regs #(
       control_valid <= 1'b0;
     end else begin
       control_ack <= control_request_synced;
-      if (control_capture) begin
+      if (!pclk_running) begin
+        enable <= 1'b0;
+      end else if (control_capture) begin
         enable <= control_send;
         control_valid <= 1'b1;
       end

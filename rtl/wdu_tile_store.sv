@@ -2,8 +2,10 @@ module wdu_tile_store (
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
+  input  logic         scan_mode,
 
   input  logic         row_valid,
+  input  logic         next_row_valid,
   input  logic [511:0] row_data,
   output logic         row_ready,
 
@@ -23,6 +25,7 @@ module wdu_tile_store (
   logic         write_tile_q;
   logic [5:0]   write_row_q;
   logic         tile_full;
+  logic         tile_early;
   logic [1:0]   tile_ready_q;
   logic [1:0]   release_valid;
   logic [1:0]   release_error;
@@ -56,12 +59,19 @@ module wdu_tile_store (
 
   // write side
   // a read of the write tile in its macro cycle holds the write, which covers a
-  // read requested together with the release of that tile
+  // read requested together with the release of that tile. A tile made ready
+  // early still takes its 64th row.
   assign row_ready = !reset
-                  && !tile_ready_q[write_tile_q]
+                  && (!tile_ready_q[write_tile_q] || write_row_q == 6'd63)
                   && !(access_valid_q && access_tile_q == write_tile_q);
   assign write_fire = row_valid && row_ready;
   assign tile_full = write_fire && write_row_q == 6'd63;
+
+  // the 64th row is certain in the next cycle when the 63rd is written with
+  // another row behind it, so the tile is made ready together with that write.
+  // The array's last read of a tile then reaches the macros one cycle before
+  // the drain comes back to the tile.
+  assign tile_early = write_fire && write_row_q == 6'd62 && next_row_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -84,7 +94,8 @@ module wdu_tile_store (
       tile_ready_q <= 2'b00;
     end else begin
       for (int t = 0; t < 2; t++) begin
-        tile_ready_q[t] <= (tile_ready_q[t] && !release_valid[t]) || (tile_full && write_tile_q == t[0]);
+        tile_ready_q[t] <= (tile_ready_q[t] && !release_valid[t])
+                        || ((tile_early || tile_full && !tile_ready_q[t]) && write_tile_q == t[0]);
       end
     end
   end
@@ -232,11 +243,12 @@ module wdu_tile_store (
   assign release_error_count = release_error_count_q;
   assign row_count = row_count_q;
 
-  // single-port macros, judged after a first reset cycle
+  // single-port macros, judged from a reset outside test mode on
   bit reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (reset) reset_seen <= 1'b1;
+    if (scan_en || scan_mode) reset_seen <= 1'b0;
+    else if (reset) reset_seen <= 1'b1;
   end
 
   tile_port_conflict: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) (read_select & write_select) == 2'b00);

@@ -134,6 +134,12 @@ reason = "asynchronous reset input, synchronized to pclk on assertion and releas
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["presetn"]
+to = ["u_regs.u_presetn_sync.stage1_q"]
+reason = "presetn sampled on clk by a two-flop synchronizer, which holds the clk domain's ENABLE at 0 while the pclk domain is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_regs.control_request", "u_regs.control_ack", "u_regs.status_request", "u_regs.status_ack"]
 reason = "request and acknowledge of the two four-phase handshakes between clk and pclk"
 

@@ -388,7 +388,7 @@ module wdu_tb;
         string msg;
         msg = model.tile_ready_rise(t);
         if (msg != "") fail(msg);
-        if (int'(cyc) < released_at[t] + 65)
+        if (int'(cyc) < released_at[t] + 64)
           fail($sformatf("tile %0d ready again %0d cycles after its release", t, int'(cyc) - released_at[t]));
         tiles_ready_count++;
         tile_event_cycle.push_back(cyc);
