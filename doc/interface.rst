@@ -174,7 +174,8 @@ Buffers and dma_ready
 
 The unit holds two buffers. Good fills are written to buffer 0, 1, 0, 1 and so on from reset, and a bad fill leaves
 its buffer to the next fill. A buffer is free again once every row of its fill has left it for the expansion
-pipeline. ``dma_ready`` is 0 in each of these cases:
+pipeline, no later than the cycle in which the fill's last tile becomes ready. ``dma_ready`` is 0 in each of these
+cases:
 
 * the ``clk`` domain is in reset, or the control registers have not yet been transferred after its reset ended
   (at most 300 ns, see Resets);
@@ -182,7 +183,7 @@ pipeline. ``dma_ready`` is 0 in each of these cases:
 * from the cycle after an accepted ``dma_last`` beat until the fill has been checked;
 * the buffer that the next fill goes to still holds a fill.
 
-Fills are accepted whatever the value of ``CTRL.ENABLE``.
+``dma_ready`` is 1 in every other cycle. Fills are accepted whatever the value of ``CTRL.ENABLE``.
 
 Drain
 -----
@@ -196,8 +197,8 @@ bit ``i`` is set, and 0 when it is clear. Rows go into the tile store in order. 
 fills since reset goes to tile ``floor(r / 64) mod 2``, row ``r mod 64``. Because a fill holds whole tiles, the first
 row of every fill is row 0 of a tile.
 
-From a full buffer, rows are written at one per cycle while each row has at most 32 nonzero bytes on average (50%
-density), and at 32 value bytes per cycle above that (0.667 rows per cycle at 75%, 0.5 at 100%). The move from one
+From a full buffer, rows are written at one per cycle while no row has more than 32 nonzero bytes (50% density),
+and at 32 value bytes per cycle above that (0.667 rows per cycle at 75%, 0.5 at 100%). The move from one
 fill to the next, and from one tile to the next, costs no cycle when the next fill is in its buffer and the next tile
 is free. ``STATUS.BUSY`` is 1 while any row or value word is inside the unit between the buffers and the tile store.
 
@@ -258,7 +259,7 @@ outside an access phase ``apb_pslverr`` is 0, so the cluster can OR the response
      - ``CTRL``
      - RW
      - 0
-     - Bit 0 ``ENABLE``: fills may start to drain. Bits 31 to 1 read 0.
+     - Bit 0 ``ENABLE``: fills may start to drain
    * - 0x008
      - ``STATUS``
      - RO, W1C
@@ -284,12 +285,14 @@ outside an access phase ``apb_pslverr`` is 0, so the cluster can OR the response
      - ``ROWS``
      - RO
      - 0
-     - Rows written to the tile store, wrapping
+     - Bits 31 to 0: rows written to the tile store, wrapping
    * - 0x01C
      - ``CONFIG``
      - RO
      - 8
      - Bits 3 to 0: depth of the value queue
+
+Bits that the tables do not name read 0.
 
 ``STATUS`` fields:
 
@@ -331,9 +334,11 @@ outside an access phase ``apb_pslverr`` is 0, so the cluster can OR the response
      - ``ENABLE`` as the ``clk`` domain holds it
 
 Writing 1 to a W1C bit clears it, and writing 0 leaves it. The three error bits are set by the ``pclk`` domain when
-it sees the matching counter change. After a reset of the ``pclk`` domain, the first snapshot only records the counts,
-so an error that occurs while ``presetn`` is asserted, or less than 300 ns after it ends, is counted but need not set
-its bit.
+it sees the matching counter change. A counter cleared by a reset of the ``clk`` domain does not set its bit. An error
+less than 300 ns before a reset of the ``clk`` domain need not set its bit. After a reset of the ``pclk`` domain, the
+counters and the RO fields of ``STATUS`` read 0 until the first snapshot arrives, within 300 ns. That snapshot only
+records the counts, so an error that occurs while ``presetn`` is asserted, or less than 300 ns after it ends, is
+counted but need not set its bit.
 
 In revision A1 the error counters stop at 0xFFFF. An error that would take a counter past 0xFFFF leaves it at
 0xFFFF, so two releases of tiles that are not ready, in one cycle at 0xFFFE, give 0xFFFF. A saturated counter no
@@ -362,13 +367,16 @@ cleared count reaches the registers. After a reset of the ``pclk`` domain alone,
      - As above
      - As A0
 
-The counters and the RO fields of ``STATUS`` are snapshots taken in the ``clk`` domain. A change there is seen in
-the registers within 300 ns. ``CTRL.ENABLE`` reaches the ``clk`` domain within 300 ns of the write.
+The counters and the RO fields of ``STATUS`` are snapshots taken in the ``clk`` domain. A change there is returned by
+every read whose access phase starts 300 ns or more after it, and a counter changes within 10 cycles of the event
+that it counts. ``CTRL.ENABLE`` reaches the ``clk`` domain within 300 ns of the write. A value that is overwritten
+less than 300 ns later need not reach it.
 
 Clocks and resets
 -----------------
 
-``clk`` and ``pclk`` are asynchronous. Both must run during their own reset.
+``clk`` and ``pclk`` are asynchronous. Both must run during their own reset. Either may stop outside it. The
+snapshots and the ``CTRL`` transfer then wait, and the 300 ns bounds count from the moment both clocks run.
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is synchronized to its clock, both
 when it is asserted and when it is released: the logic is in reset from the second rising edge at which the reset is
