@@ -78,8 +78,8 @@ Every input is assumed driven by ``BUFx2_ASAP7_75t_L`` and every output loaded w
      - 365 ps
      - 365 ps
 
-Every port path starts or ends at a flop. No port is wired to a macro pin or through combinational logic to another
-port.
+In the functional mode every port path starts or ends at a flop, and no port is wired to a macro pin or through
+combinational logic to another port.
 
 Latencies
 ---------
