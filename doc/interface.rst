@@ -178,7 +178,7 @@ pipeline, no later than the cycle in which the fill's last tile becomes ready. `
 cases:
 
 * the ``clk`` domain is in reset, or the control registers have not yet been transferred after its reset ended
-  (at most 300 ns, see Resets);
+  (at most 300 ns after both resets have ended, see Clocks and resets);
 * the three cycles after an accepted bitmap beat (bitmap beats are taken at most one in four cycles);
 * from the cycle after an accepted ``dma_last`` beat until the fill has been checked;
 * the buffer that the next fill goes to still holds a fill.
@@ -395,7 +395,9 @@ After it:
 * the ``clk`` domain takes ``CTRL`` from the ``pclk`` domain again, and ``dma_ready`` stays 0 until it has.
 
 While the ``pclk`` domain is in reset, ``apb_pready`` is 0, so an access waits until the reset ends, and
-``apb_prdata`` and ``apb_pslverr`` are 0. After it, ``CTRL`` and the ``STATUS`` error bits are 0 and the ``clk``
+``apb_prdata`` and ``apb_pslverr`` are 0. While ``presetn`` is asserted, the ``clk`` domain holds ``ENABLE`` at 0
+and takes no ``CTRL`` transfer, from the second rising edge of ``clk`` at which ``presetn`` is sampled low up to the
+second at which it is sampled high. After the reset, ``CTRL`` and the ``STATUS`` error bits are 0 and the ``clk``
 domain receives ``ENABLE`` = 0. A fill that has started to drain still drains completely.
 
 In test mode (``scan_mode`` = 1) the reset synchronizers are bypassed and ``rst_n`` and ``presetn`` act directly on
