@@ -198,16 +198,19 @@ fills since reset goes to tile ``floor(r / 64) mod 2``, row ``r mod 64``. Becaus
 row of every fill is row 0 of a tile.
 
 From a full buffer, rows are written at one per cycle while no row has more than 32 nonzero bytes (50% density),
-and at 32 value bytes per cycle above that (0.667 rows per cycle at 75%, 0.5 at 100%). The move from one
-fill to the next, and from one tile to the next, costs no cycle when the next fill is in its buffer and the next tile
-is free. ``STATUS.BUSY`` is 1 while any row or value word is inside the unit between the buffers and the tile store.
+and at 32 value bytes per cycle above that (0.667 rows per cycle at 75%, 0.5 at 100%). The move from one fill to the
+next, and from one tile to the next, costs no cycle when the next fill is in its buffer and the next tile is free.
+An array that reads one row per cycle and releases each tile with its last read does not slow the drain, and at one
+row per cycle a tile becomes ready every 64 cycles. ``STATUS.BUSY`` is 1 while any row or value word is inside the
+unit between the buffers and the tile store.
 
 Tile read port
 --------------
 
-Tile ``t`` becomes ready when its 64th row has been written: ``tile_ready[t]`` rises in the following cycle. It
-stays 1 until the array releases the tile by a cycle with ``tile_release[t]`` at 1. ``tile_ready[t]`` is 0 from the
-cycle after the release. Rows of the next fill are then written into that tile. A release of a tile whose
+``tile_ready[t]`` rises in the cycle in which the 64th row of tile ``t`` is written if the 63rd row was written in
+the cycle before, as at full rate, and otherwise in the cycle after the 64th row is written. It stays 1 until the
+array releases the tile by a cycle with ``tile_release[t]`` at 1. ``tile_ready[t]`` is 0 from the cycle after the
+release. Rows of the next fill are then written into that tile. A release of a tile whose
 ``tile_ready`` bit is 0 is ignored, increments ``RELEASE_ERRORS`` and sets ``STATUS.RELEASE_ERR``.
 
 A read is requested by a cycle with ``tile_rd_en`` at 1 and the tile and row on ``tile_rd_addr``. For a request in
@@ -217,8 +220,9 @@ every cycle, and responses come in request order. ``tile_rd_valid`` is 0 in ever
 
 Whether a read is allowed depends on ``tile_ready`` in the cycle of the request:
 
-* ``tile_ready[t]`` is 1: the row is returned. This includes a read in the same cycle as the release of the tile,
-  which is served from the tile before any row of the next fill is written.
+* ``tile_ready[t]`` is 1: the row is returned. This includes a read in the first cycle of ``tile_ready[t]``, and a
+  read in the same cycle as the release of the tile, which is served from the tile before any row of the next fill
+  is written.
 * ``tile_ready[t]`` is 0: the response is a row of zeros, with ``tile_rd_valid`` at 1, ``READ_ERRORS`` is
   incremented and ``STATUS.READ_ERR`` is set. The request never reaches the tile's memory.
 
