@@ -174,15 +174,16 @@ Buffers and dma_ready
 
 The unit holds two buffers. Good fills are written to buffer 0, 1, 0, 1 and so on from reset, and a bad fill leaves
 its buffer to the next fill. A buffer is free again once every row of its fill has left it for the expansion
-pipeline. ``dma_ready`` is 0 in each of these cases:
+pipeline, no later than the cycle in which the fill's last tile becomes ready. ``dma_ready`` is 0 in each of these
+cases:
 
 * the ``clk`` domain is in reset, or the control registers have not yet been transferred after its reset ended
-  (at most 300 ns, see Resets);
+  (at most 300 ns after both resets have ended, see Clocks and resets);
 * the three cycles after an accepted bitmap beat (bitmap beats are taken at most one in four cycles);
 * from the cycle after an accepted ``dma_last`` beat until the fill has been checked;
 * the buffer that the next fill goes to still holds a fill.
 
-Fills are accepted whatever the value of ``CTRL.ENABLE``.
+``dma_ready`` is 1 in every other cycle. Fills are accepted whatever the value of ``CTRL.ENABLE``.
 
 Drain
 -----
@@ -196,17 +197,20 @@ bit ``i`` is set, and 0 when it is clear. Rows go into the tile store in order. 
 fills since reset goes to tile ``floor(r / 64) mod 2``, row ``r mod 64``. Because a fill holds whole tiles, the first
 row of every fill is row 0 of a tile.
 
-From a full buffer, rows are written at one per cycle while each row has at most 32 nonzero bytes on average (50%
-density), and at 32 value bytes per cycle above that (0.667 rows per cycle at 75%, 0.5 at 100%). The move from one
-fill to the next, and from one tile to the next, costs no cycle when the next fill is in its buffer and the next tile
-is free. ``STATUS.BUSY`` is 1 while any row or value word is inside the unit between the buffers and the tile store.
+From a full buffer, rows are written at one per cycle while no row has more than 32 nonzero bytes (50% density),
+and at 32 value bytes per cycle above that (0.667 rows per cycle at 75%, 0.5 at 100%). The move from one fill to the
+next, and from one tile to the next, costs no cycle when the next fill is in its buffer and the next tile is free.
+An array that reads one row per cycle and releases each tile with its last read does not slow the drain, and at one
+row per cycle a tile becomes ready every 64 cycles. ``STATUS.BUSY`` is 1 while any row or value word is inside the
+unit between the buffers and the tile store.
 
 Tile read port
 --------------
 
-Tile ``t`` becomes ready when its 64th row has been written: ``tile_ready[t]`` rises in the following cycle. It
-stays 1 until the array releases the tile by a cycle with ``tile_release[t]`` at 1. ``tile_ready[t]`` is 0 from the
-cycle after the release. Rows of the next fill are then written into that tile. A release of a tile whose
+``tile_ready[t]`` rises in the cycle in which the 64th row of tile ``t`` is written if the 63rd row was written in
+the cycle before, as at full rate, and otherwise in the cycle after the 64th row is written. It stays 1 until the
+array releases the tile by a cycle with ``tile_release[t]`` at 1. ``tile_ready[t]`` is 0 from the cycle after the
+release. Rows of the next fill are then written into that tile. A release of a tile whose
 ``tile_ready`` bit is 0 is ignored, increments ``RELEASE_ERRORS`` and sets ``STATUS.RELEASE_ERR``.
 
 A read is requested by a cycle with ``tile_rd_en`` at 1 and the tile and row on ``tile_rd_addr``. For a request in
@@ -216,8 +220,9 @@ every cycle, and responses come in request order. ``tile_rd_valid`` is 0 in ever
 
 Whether a read is allowed depends on ``tile_ready`` in the cycle of the request:
 
-* ``tile_ready[t]`` is 1: the row is returned. This includes a read in the same cycle as the release of the tile,
-  which is served from the tile before any row of the next fill is written.
+* ``tile_ready[t]`` is 1: the row is returned. This includes a read in the first cycle of ``tile_ready[t]``, and a
+  read in the same cycle as the release of the tile, which is served from the tile before any row of the next fill
+  is written.
 * ``tile_ready[t]`` is 0: the response is a row of zeros, with ``tile_rd_valid`` at 1, ``READ_ERRORS`` is
   incremented and ``STATUS.READ_ERR`` is set. The request never reaches the tile's memory.
 
@@ -258,7 +263,7 @@ outside an access phase ``apb_pslverr`` is 0, so the cluster can OR the response
      - ``CTRL``
      - RW
      - 0
-     - Bit 0 ``ENABLE``: fills may start to drain. Bits 31 to 1 read 0.
+     - Bit 0 ``ENABLE``: fills may start to drain
    * - 0x008
      - ``STATUS``
      - RO, W1C
@@ -284,12 +289,14 @@ outside an access phase ``apb_pslverr`` is 0, so the cluster can OR the response
      - ``ROWS``
      - RO
      - 0
-     - Rows written to the tile store, wrapping
+     - Bits 31 to 0: rows written to the tile store, wrapping
    * - 0x01C
      - ``CONFIG``
      - RO
      - 8
      - Bits 3 to 0: depth of the value queue
+
+Bits that the tables do not name read 0.
 
 ``STATUS`` fields:
 
@@ -331,9 +338,11 @@ outside an access phase ``apb_pslverr`` is 0, so the cluster can OR the response
      - ``ENABLE`` as the ``clk`` domain holds it
 
 Writing 1 to a W1C bit clears it, and writing 0 leaves it. The three error bits are set by the ``pclk`` domain when
-it sees the matching counter change. After a reset of the ``pclk`` domain, the first snapshot only records the counts,
-so an error that occurs while ``presetn`` is asserted, or less than 300 ns after it ends, is counted but need not set
-its bit.
+it sees the matching counter change. A counter cleared by a reset of the ``clk`` domain does not set its bit. An error
+less than 300 ns before a reset of the ``clk`` domain need not set its bit. After a reset of the ``pclk`` domain, the
+counters and the RO fields of ``STATUS`` read 0 until the first snapshot arrives, within 300 ns. That snapshot only
+records the counts, so an error that occurs while ``presetn`` is asserted, or less than 300 ns after it ends, is
+counted but need not set its bit.
 
 In revision A1 the error counters stop at 0xFFFF. An error that would take a counter past 0xFFFF leaves it at
 0xFFFF, so two releases of tiles that are not ready, in one cycle at 0xFFFE, give 0xFFFF. A saturated counter no
@@ -362,13 +371,16 @@ cleared count reaches the registers. After a reset of the ``pclk`` domain alone,
      - As above
      - As A0
 
-The counters and the RO fields of ``STATUS`` are snapshots taken in the ``clk`` domain. A change there is seen in
-the registers within 300 ns. ``CTRL.ENABLE`` reaches the ``clk`` domain within 300 ns of the write.
+The counters and the RO fields of ``STATUS`` are snapshots taken in the ``clk`` domain. A change there is returned by
+every read whose access phase starts 300 ns or more after it, and a counter changes within 10 cycles of the event
+that it counts. ``CTRL.ENABLE`` reaches the ``clk`` domain within 300 ns of the write. A value that is overwritten
+less than 300 ns later need not reach it.
 
 Clocks and resets
 -----------------
 
-``clk`` and ``pclk`` are asynchronous. Both must run during their own reset.
+``clk`` and ``pclk`` are asynchronous. Both must run during their own reset. Either may stop outside it. The
+snapshots and the ``CTRL`` transfer then wait, and the 300 ns bounds count from the moment both clocks run.
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is synchronized to its clock, both
 when it is asserted and when it is released: the logic is in reset from the second rising edge at which the reset is
@@ -387,7 +399,9 @@ After it:
 * the ``clk`` domain takes ``CTRL`` from the ``pclk`` domain again, and ``dma_ready`` stays 0 until it has.
 
 While the ``pclk`` domain is in reset, ``apb_pready`` is 0, so an access waits until the reset ends, and
-``apb_prdata`` and ``apb_pslverr`` are 0. After it, ``CTRL`` and the ``STATUS`` error bits are 0 and the ``clk``
+``apb_prdata`` and ``apb_pslverr`` are 0. While ``presetn`` is asserted, the ``clk`` domain holds ``ENABLE`` at 0
+and takes no ``CTRL`` transfer, from the second rising edge of ``clk`` at which ``presetn`` is sampled low up to the
+second at which it is sampled high. After the reset, ``CTRL`` and the ``STATUS`` error bits are 0 and the ``clk``
 domain receives ``ENABLE`` = 0. A fill that has started to drain still drains completely.
 
 In test mode (``scan_mode`` = 1) the reset synchronizers are bypassed and ``rst_n`` and ``presetn`` act directly on
