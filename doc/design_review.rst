@@ -30,7 +30,7 @@ copy of the project and its build on every run, and requires the named check to 
      - serious
      - ``CTRL.ENABLE`` starts draining. The workload fills both buffers first and measures between the first and the
        eighth tile-ready event, less the cycles with both tiles held.
-     - ``test=workload``, figure ``rows_per_kcycle``, goal 990
+     - ``test=workload``, figure ``rows_per_kcycle``, goal 1000
    * - DR-3
      - A value read issued only beside a bitmap read starves above 50% density: at 100% each row needs two words, and
        with a bitmap queue of four the fourth row waits for a word that is never fetched.

@@ -113,8 +113,16 @@ padding, and loads ``ptr`` with 0. The pointer accumulate, the word-pop decision
 one cycle. The rotator is driven from a registered and replicated copy of the pointer, and its 64-byte output is
 registered together with the bitmap and the prefix indices.
 
+A drain that starts from an empty bitmap queue issues its first row only once the value stream has stopped reading,
+so that the whole value queue stands ahead of the rows. At 50% mean density the stream delivers exactly what the rows
+use, so without this start the queue would hold only the two or three words that the bitmap pipeline's extra cycle
+gives it, and a run of rows above 32 bytes would stall R.
+
 A row whose W stage cannot write, because the write tile is still held by the array, holds R, E1 and E2 through
-their clock gates.
+their clock gates. A tile is marked ready in the cycle of its 64th write when its 63rd write has another row behind
+it in E1, since the 64th write is then certain, and otherwise in the cycle after the 64th write. The array's last
+read of a tile, requested together with the release, then reaches the macros before the drain comes back to that
+tile, which the drain's first write would otherwise wait for.
 
 The value queue depth ``VQ_DEPTH`` is the sizing parameter of the block (6 to 8 entries). It is set at the first
 synthesis to the value whose cell count is nearest the planned 48,000. Synthesis gave 24,709, 25,471 and 25,943
@@ -126,7 +134,8 @@ Throughput
 A row at density ``d`` needs ``64d`` value bytes, and the value stream delivers one 32-byte word per cycle. The rate
 is therefore one row per cycle up to 50% density and ``0.5 / d`` rows per cycle above it (0.667 at 75%, 0.5 at
 100%). The move from one fill to the next and from one tile to the next costs no cycle when the next fill is in its
-buffer and the next tile is free. A full fill at 50% density is 320 beats, and bitmap beats are taken at most one in
+buffer and the next tile is free. Rows with more than 32 nonzero bytes draw on the words queued ahead, at most
+``VQ_DEPTH`` less the two or three that a row needs, so a long dense run after a sparse one is slower. A full fill at 50% density is 320 beats, and bitmap beats are taken at most one in
 four cycles, so the DMA port is slower than the drain and the rate is stated from filled buffers.
 
 Memories
@@ -258,7 +267,11 @@ asynchronously asserted reset would drop ``dma_ready`` or ``apb_pready`` at any 
 window of the logic that samples it. All other registers use the synchronized reset synchronously, because no ASAP7
 scan flop has an asynchronous clear. ``wdu_clock_gate`` ORs the synchronized reset into its enable, so that a reset
 also reaches registers whose gate is closed. In test mode the synchronizers are bypassed and the reset ports act
-directly.
+directly. ``presetn`` is also sampled on ``clk`` by a two-flop synchronizer of its own (``u_regs.u_presetn_sync``),
+which the ``clk`` reset clears to ``presetn`` low. While it shows ``presetn`` low the ``clk`` domain holds ``ENABLE``
+at 0 and takes no control round. The ``pclk`` reset synchronizer and a round launched before it took effect are
+slower than a whole ``clk`` reset, so without this copy a round from before ``presetn`` could set ``ENABLE`` after
+resets asserted together.
 
 The test-mode select of the ``presetn`` synchronizer is a library cell, an ``AO22x2_ASAP7_75t_L`` instantiated in
 ``wdu_reset_sync`` (parameter ``CELL_SELECT``), with ``scan_mode`` and the inverted ``presetn`` on one pair of inputs.
@@ -271,8 +284,8 @@ instantiated cell, so ``presetn`` to the APB outputs has a bound of its own, one
 ``constraints/wdu_common.sdc``.
 
 The control set (``CTRL.ENABLE``) crosses from ``pclk`` to ``clk`` by a four-phase request and acknowledge handshake
-that repeats without end. Each round sends the current value again, so either side recovers from a reset of the
-other without help, and ``dma_ready`` stays 0 after a ``clk`` reset until the first round has landed. Status and
+that repeats without end. Each round sends the current value again, so the ``pclk`` side recovers from a ``clk``
+reset without help, and ``dma_ready`` stays 0 after a ``clk`` reset until the first round has landed. Status and
 counters cross from ``clk`` to ``pclk`` the same way, as snapshots. One round takes at most two synchronizer delays
 on each side plus one cycle of each clock, about 50 ns, which sets the 300 ns bound given in the interface chapter
 with margin for a round in progress.
@@ -282,7 +295,7 @@ Minimum reset length
 
 A reset takes effect at the second rising edge at which it is sampled low, and every register of its domain is
 cleared in the first cycle in reset. The other domain needs no clearing, because the handshakes recover on their
-own. Four cycles of the domain's own clock therefore cover the synchronizer, one cycle in reset and one cycle of
+own and the ``clk`` domain's copy of ``presetn`` holds ``ENABLE`` at 0. Four cycles of the domain's own clock therefore cover the synchronizer, one cycle in reset and one cycle of
 margin for a reset edge that falls inside the synchronizer's setup window.
 
 Floorplan
