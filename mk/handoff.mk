@@ -1,16 +1,17 @@
 # the views are those of the kit-update ECO, and the frozen layout is handed off by setting these to
-# build/wdu/results/asap7/wdu/base/6_final.*, build/wdu/final.* and the platform's rcx_patterns.rules
+# build/wdu/results/asap7/wdu/base/6_final.*, build/wdu/final.* and the platform's rcx_patterns.rules and setRC.tcl
 HANDOFF_DB ?= $(ECO_RESULTS)/6_final.odb
 HANDOFF_DEF ?= $(ECO_DIR)/final.def
 HANDOFF_GDS ?= $(ECO_DIR)/final.gds
 HANDOFF_NETLIST ?= $(ECO_RESULTS)/6_final.v
 HANDOFF_RCX_RULES ?= $(ECO_KIT)/rcx_patterns.rules
+HANDOFF_SET_RC_TCL ?= $(ECO_KIT)/setRC.tcl
 HANDOFF_DIR ?= build/handoff$(GRADE_SUFFIX)
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_MODES = func shift
 HANDOFF_SHELL = $(OPENROAD_EXE) -no_init -threads 4 -exit
-HANDOFF_ENV = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_ENV = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SET_RC_TCL=$(HANDOFF_SET_RC_TCL)
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) \
@@ -24,7 +25,7 @@ handoff:
 	@ls -l $(HANDOFF_VIEWS)
 
 # the read-back of every view against the database, kept only when it passes
-$(HANDOFF_DIR)/check.txt: $(HANDOFF_VIEWS) $(HANDOFF_DB) $(HANDOFF_DEF) flow/handoff_check.tcl
+$(HANDOFF_DIR)/check.txt: $(HANDOFF_VIEWS) $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_SET_RC_TCL) flow/handoff_check.tcl
 	$(HANDOFF_ENV) HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_LEF=$(HANDOFF_DIR)/$(DESIGN).lef \
 	  HANDOFF_CORNERS='$(HANDOFF_CORNERS)' $(HANDOFF_SHELL) flow/handoff_check.tcl > $(HANDOFF_LOGS)/check.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|handoff|design|def|lef|lib|spef|verilog)' $(HANDOFF_LOGS)/check.log \
@@ -89,7 +90,7 @@ $(HANDOFF_DIR)/$(DESIGN).v: $(HANDOFF_DB) $(HANDOFF_NETLIST) flow/handoff_netlis
 	  diff $(HANDOFF_LOGS)/instances.written $(HANDOFF_LOGS)/instances.flow | head -10; exit 1; }
 	mv $@.tmp $@
 
-$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_DB) $(HANDOFF_RCX_RULES) flow/handoff_spef.tcl
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_DB) $(HANDOFF_RCX_RULES) $(HANDOFF_SET_RC_TCL) flow/handoff_spef.tcl
 	mkdir -p $(HANDOFF_LOGS)
 	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) HANDOFF_SPEF=$@.tmp \
 	  $(HANDOFF_SHELL) flow/handoff_spef.tcl > $(HANDOFF_LOGS)/spef_$*.log 2>&1 \
@@ -133,5 +134,5 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DB) $(HANDOFF_DIR)/$(DESIGN)_%.spef $(
 # files that the ECO's steps write beside their targets
 $(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.odb
 	@test -f $@
-$(ECO_KIT)/rcx_patterns.rules: $(ECO_KIT)/banned.txt
+$(ECO_KIT)/rcx_patterns.rules $(ECO_KIT)/setRC.tcl: $(ECO_KIT)/banned.txt
 	@test -f $@
