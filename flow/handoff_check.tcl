@@ -217,21 +217,105 @@ foreach net [$block getNets] {
 if {[llength $unrouted]} {
   fail "database: [llength $unrouted] nets without wires, such as [lrange $unrouted 0 4]"
 }
+
+# cut resistance in ohm, from the kit
+set cut_resistance {}
+set rc_file [open $::env(HANDOFF_SET_RC_TCL)]
+foreach {line layer resistance} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read $rc_file]] {
+  dict set cut_resistance $layer [expr {$resistance * 1000.0}]
+}
+close $rc_file
+
+# via resistance of each routed net, the cuts of one via taken in parallel
+set via_resistance {}
+set net_via_resistance {}
+set vias 0
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  set ohms 0.0
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set via [$decoder getTechVia]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      set via [$decoder getVia]
+    } else {
+      continue
+    }
+    if {![dict exists $via_resistance $via]} {
+      set cuts 0
+      set layer none
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getType] eq "CUT"} {
+          incr cuts
+          set layer [[$box getTechLayer] getName]
+        }
+      }
+      if {![dict exists $cut_resistance $layer]} {
+        fail "spef: the kit gives no resistance for $layer, the cut layer of [$via getName]"
+        dict set cut_resistance $layer 0.0
+      }
+      dict set via_resistance $via [expr {[dict get $cut_resistance $layer] / max($cuts, 1)}]
+    }
+    set ohms [expr {$ohms + [dict get $via_resistance $via]}]
+    incr vias
+  }
+  dict set net_via_resistance [string map {\\ {}} [$net getName]] $ohms
+}
+set via_total [tcl::mathop::+ 0.0 {*}[dict values $net_via_resistance]]
+puts [format "spef: %d vias on signal nets, %.1f kohm by the kit's cut resistance" $vias [expr {$via_total / 1000.0}]]
+if {$vias == 0} {
+  fail "database: no vias on signal nets"
+}
+
+# the extractor merges a via into the wire beside it, so the SPEF seldom shows one alone, but every resistor holds
+# whole vias and wires. A net's resistors therefore add up to at least its vias, unless the vias went without cut
+# resistance, in which case they get less than an ohm and each net whose vias outweigh its wires falls short.
 foreach corner $corners {
   set file [open $::env(HANDOFF_DIR)/${design}_$corner.spef]
   set nets 0
   set spef_design ""
+  set scale 1.0
+  set section ""
+  array unset names
+  array unset net_resistance
   while {[gets $file line] >= 0} {
-    if {[string match {\*D_NET *} $line]} {
-      incr nets
-    } elseif {[string match {\*DESIGN *} $line]} {
-      set spef_design [string trim [lindex $line 1] \"]
+    if {$section eq "*RES" && [regexp {^[0-9]+ \S+ \S+ (\S+)} $line -> ohms]} {
+      set net_resistance($net) [expr {$net_resistance($net) + $ohms * $scale}]
+    } elseif {[regexp {^(\*[0-9]+) (\S+)} $line -> index name]} {
+      set names($index) [string map {\\ {}} $name]
+    } elseif {[regexp {^(\*\S+) *(\S*) *(\S*)} $line -> section word unit]} {
+      if {$section eq "*D_NET"} {
+        incr nets
+        set net [expr {[info exists names($word)] ? $names($word) : [string map {\\ {}} $word]}]
+        set net_resistance($net) 0.0
+      } elseif {$section eq "*DESIGN"} {
+        set spef_design [string trim $word \"]
+      } elseif {$section eq "*R_UNIT"} {
+        set scale [expr {$word * ($unit eq "KOHM" ? 1000.0 : 1.0)}]
+      }
     }
   }
   close $file
   puts "spef $corner: design $spef_design, $nets nets, $expected expected"
   if {$spef_design ne $design || $nets != $expected} {
     fail "spef $corner: $nets nets of $spef_design, against $expected of $design"
+  }
+
+  set short {}
+  set total 0.0
+  dict for {name ohms} $net_via_resistance {
+    set found [expr {[info exists net_resistance($name)] ? $net_resistance($name) : 0.0}]
+    set total [expr {$total + $found}]
+    if {$found < 0.9999 * $ohms} {
+      lappend short [format "%s (%.1f ohm, its vias %.1f ohm)" $name $found $ohms]
+    }
+  }
+  puts [format "spef %s: routed nets hold %.1f kohm, %d of them less than their vias" $corner [expr {$total / 1000.0}] \
+    [llength $short]]
+  if {[llength $short]} {
+    fail "spef $corner: [llength $short] nets below the resistance of their vias, such as [join [lrange $short 0 2] {, }]"
   }
 }
 
