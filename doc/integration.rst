@@ -131,11 +131,13 @@ Hand-off views
 
 ``make handoff`` writes the views of the block into ``build/handoff/`` from a routed database and the DEF, GDS and
 netlist that the flow wrote from it. The inputs are named by ``HANDOFF_DB``, ``HANDOFF_DEF``, ``HANDOFF_GDS`` and
-``HANDOFF_NETLIST``, and the extraction rules by ``HANDOFF_RCX_RULES``. They default to the kit-update ECO's database
-and files and to the updated kit's rules, whose views are the released ones. ``make handoff`` runs ``make final``
-first and builds the ECO where it is missing, so a clean checkout gets every view from the one command. The frozen layout is handed off by setting them to its own files. Every view is a make target of its own, so a second run rebuilds
-only what its inputs changed. The checks below run on every build and leave their figures in
-``build/handoff/check.txt``, which is written only when all of them pass.
+``HANDOFF_NETLIST``, the extraction rules by ``HANDOFF_RCX_RULES`` and the kit's ``setRC.tcl``, whose via lines give
+the cut resistance, by ``HANDOFF_SET_RC_TCL``. They default to the kit-update ECO's database and files and to the
+updated kit, whose views are the released ones. ``make handoff`` runs ``make final`` first and builds the ECO where it
+is missing, so a clean checkout gets every view from the one command. The frozen layout is handed off by setting them
+to its own files and to the platform's ``rcx_patterns.rules`` and ``setRC.tcl``. Every view is a make target of its
+own, so a second run rebuilds only what its inputs changed. The checks below run on every build and leave their
+figures in ``build/handoff/check.txt``, which is written only when all of them pass.
 ``make handoff GRADE=1g25`` writes the views of the 1.25 GHz grade's ECO layout into ``build/handoff_1g25/`` in the
 same way. ``make handoff-a1`` writes revision A1's views from its patched layout into ``build/handoff_a1/``, and
 ``build/handoff_a1_1g25/`` with ``GRADE=1g25``, building the metal patch first where it is missing. The figures
@@ -167,7 +169,7 @@ four-thread session at a time.
      - Fill, decap and tap cells, supply connections
    * - ``wdu_ss.spef``, ``wdu_tt.spef``, ``wdu_ff.spef``
      - Parasitics
-     - ``extract_parasitics`` with the platform's ``rcx_patterns.rules``
+     - ``extract_parasitics`` with the kit's ``rcx_patterns.rules`` and cut resistance
      - Nets that end on one cell pin
    * - ``wdu_func.sdc``, ``wdu_shift.sdc``
      - Constraints of each mode
@@ -302,6 +304,16 @@ corner so that a cluster reads each with ``read_spef -corner``. Each holds 35,22
 capacitances, which is every signal net that has wires or a port. Nets that end on a single cell pin have no wires
 and are left out. The check counts the nets of each file against the database and fails on any net of two or
 more pins without wires.
+
+The technology LEF gives no cut resistance, and a database holds it only where a step of its flow set it. A1's
+database is read from the LEF and a DEF and holds none, so the extraction sets the kit's values itself (17.2 ohm a
+cut on V1 to V3, 11.8 ohm on V4 and V5, 8.2 ohm on V6 and V7, 6.3 ohm on V8). It also clears the resistance that an
+earlier extraction leaves on the technology vias of a saved database, which the extractor would take first. The
+extractor merges a via into the wire beside it, up to 50 ohm a resistor, so a via is seldom seen alone in a SPEF, but
+every resistor holds whole vias and wire pieces. The check therefore adds up the resistors of each net and fails
+where a net holds less than its vias. These are taken from the database's wiring, each at the kit's value for its
+cut layer, with the cuts of one via in parallel. Extracted without cut resistance, a via gets less than an ohm, and
+every net whose vias outweigh its wires falls short.
 
 The constraints of each mode are read with the clock tree marked as built and the SS parasitics loaded, so the port
 delays refer to the register nearest the mean clock arrival at SS (``-reference_pin``) and both clocks are
