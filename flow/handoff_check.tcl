@@ -269,20 +269,31 @@ if {$vias == 0} {
   fail "database: no vias on signal nets"
 }
 
-# the extractor merges a via into the wire beside it, so the SPEF seldom shows one alone, but every resistor holds
-# whole vias and wires. A net's resistors therefore add up to at least its vias, unless the vias went without cut
-# resistance, in which case they get less than an ohm and each net whose vias outweigh its wires falls short.
+# the extractor adds a via into the wire beside it, up to 50 ohm a resistor, so most vias are hidden, but one
+# that stands alone between two nodes is written at exactly its value, and a net's resistors add up to at least its
+# vias. Without cut resistance the extractor takes a stand-in value for each via, which no resistor then matches,
+# and where that value is the smaller, the nets whose vias outweigh their wires fall short too.
+set via_values {}
+foreach ohms [lsort -unique -real [dict values $via_resistance]] {
+  dict set via_values [format %.6g $ohms] 0
+}
 foreach corner $corners {
   set file [open $::env(HANDOFF_DIR)/${design}_$corner.spef]
   set nets 0
   set spef_design ""
   set scale 1.0
   set section ""
+  set alone $via_values
   array unset names
   array unset net_resistance
   while {[gets $file line] >= 0} {
     if {$section eq "*RES" && [regexp {^[0-9]+ \S+ \S+ (\S+)} $line -> ohms]} {
-      set net_resistance($net) [expr {$net_resistance($net) + $ohms * $scale}]
+      set ohms [expr {$ohms * $scale}]
+      set net_resistance($net) [expr {$net_resistance($net) + $ohms}]
+      set key [format %.6g $ohms]
+      if {[dict exists $alone $key]} {
+        dict incr alone $key
+      }
     } elseif {[regexp {^(\*[0-9]+) (\S+)} $line -> index name]} {
       set names($index) [string map {\\ {}} $name]
     } elseif {[regexp {^(\*\S+) *(\S*) *(\S*)} $line -> section word unit]} {
@@ -301,6 +312,11 @@ foreach corner $corners {
   puts "spef $corner: design $spef_design, $nets nets, $expected expected"
   if {$spef_design ne $design || $nets != $expected} {
     fail "spef $corner: $nets nets of $spef_design, against $expected of $design"
+  }
+
+  puts "spef $corner: resistors of one via, [join [lmap {ohms count} $alone {format "%d at %s ohm" $count $ohms}] {, }]"
+  if {[tcl::mathop::+ {*}[dict values $alone]] == 0} {
+    fail "spef $corner: no resistor is one via at the kit's value ([join [dict keys $alone] {, }] ohm)"
   }
 
   set short {}
