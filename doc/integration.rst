@@ -306,14 +306,16 @@ and are left out. The check counts the nets of each file against the database an
 more pins without wires.
 
 The technology LEF gives no cut resistance, and a database holds it only where a step of its flow set it. A1's
-database is read from the LEF and a DEF and holds none, so the extraction sets the kit's values itself (17.2 ohm a
-cut on V1 to V3, 11.8 ohm on V4 and V5, 8.2 ohm on V6 and V7, 6.3 ohm on V8). It also clears the resistance that an
-earlier extraction leaves on the technology vias of a saved database, which the extractor would take first. The
-extractor merges a via into the wire beside it, up to 50 ohm a resistor, so a via is seldom seen alone in a SPEF, but
-every resistor holds whole vias and wire pieces. The check therefore adds up the resistors of each net and fails
-where a net holds less than its vias. These are taken from the database's wiring, each at the kit's value for its
-cut layer, with the cuts of one via in parallel. Extracted without cut resistance, a via gets less than an ohm, and
-every net whose vias outweigh its wires falls short.
+database is read from the LEF and a DEF and holds none, so the extraction sets the kit's values itself (17.2 ohm a cut
+on V1 to V3, 11.8 ohm on V4 and V5, 8.2 ohm on V6 and V7, 6.3 ohm on V8). It also clears any resistance that an
+earlier extraction left on the technology vias of a saved database, which the extractor would take first. The
+extractor adds a via into the wire beside it, up to 50 ohm a resistor, so most vias are hidden in longer resistors. A
+via that stands alone between two nodes is written at exactly its value, however, and the resistors of a net add up to
+at least its vias. The check takes every via of the database's signal wiring at the kit's value for its cut layer,
+with the cuts of one via in parallel, and each file must hold resistors of one via at these values and no net below
+the sum of its vias. Extracted without cut resistance, a via gets a stand-in value that no resistor matches (about 28
+ohm on V1, more than the kit's), and where the stand-in is the smaller, the nets whose vias outweigh their wires fall
+short as well.
 
 The constraints of each mode are read with the clock tree marked as built and the SS parasitics loaded, so the port
 delays refer to the register nearest the mean clock arrival at SS (``-reference_pin``) and both clocks are
