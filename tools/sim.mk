@@ -18,6 +18,7 @@ SIM_RUNS ?= \
   +test=stress~+seed=7~+verilator+quiet \
   +test=tileport~+seed=8~+verilator+quiet \
   +test=regs~+seed=9~+verilator+quiet \
+  +test=resets~+seed=10~+verilator+rand+reset+1~+verilator+quiet \
   +test=resets~+seed=10~+verilator+rand+reset+2~+verilator+quiet \
   +test=reset_sweep~+seed=11~+verilator+quiet \
   +test=reset_phase~+seed=12~+verilator+quiet \
