@@ -307,7 +307,7 @@ module wdu #(
     .buffer_full         (buffer_full),
     .tile_ready          (tile_ready),
     .busy                (fetch_busy),
-    .enable              (drain_enable),
+    .drain_enable        (drain_enable),
     .control_valid       (control_valid)
   );
 

@@ -23,7 +23,7 @@ module wdu_regs #(
   input  logic [1:0]  buffer_full,
   input  logic [1:0]  tile_ready,
   input  logic        busy,
-  output logic        enable,
+  output logic        drain_enable,
   output logic        control_valid
 );
 
@@ -241,6 +241,12 @@ module wdu_regs #(
 
   assign control_capture = control_request_synced & ~control_ack & pclk_running;
 
+  // the copy also masks the held value at once, since the flop clears only
+  // one edge later
+  logic enable;
+
+  assign drain_enable = enable & pclk_running;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       control_ack <= 1'b0;
@@ -303,7 +309,7 @@ module wdu_regs #(
   always_ff @(posedge clk) begin
     if (status_launch) begin
       status_held.restarted <= restart_pending;
-      status_held.enabled <= enable;
+      status_held.enabled <= drain_enable;
       status_held.busy <= busy;
       status_held.tile_ready <= tile_ready;
       status_held.buffer_full <= buffer_full;
