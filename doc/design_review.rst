@@ -310,3 +310,44 @@ test through concrete cases.
      - moderate
      - The saturation term is ORed into the bit at the read multiplexer, and the flop stays as in A0.
      - The reset case of ``wdu_saturation_tb``: after ``rst_n`` alone and a W1C clear, each bit reads 0
+
+Release 1.7
+-----------
+
+The RTL changes of release 1.7 (specification, Pipeline and Clocks and resets) were reviewed once after they were
+written, from the requirements, the interface and the change, by working cases through the RTL cycle by cycle and in
+scratch simulations. The start of a fill by its first bitmap read, the assertions disarmed in test mode and the drain
+that waits for the value stream showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - ``presetn`` is sampled low at two ``clk`` edges, but the held ``ENABLE`` flop clears only at the third. A fill
+       checked at the second edge takes its first bitmap in the next cycle and drains after ``presetn`` has ended,
+       and a control round captured at the second edge sets ``ENABLE`` for one cycle, so a waiting fill drains
+       although ``CTRL`` then reads 0.
+     - moderate
+     - The ``clk`` domain's ``ENABLE`` is the held flop masked by the copy of ``presetn``, 0 from the second edge.
+     - Regs and resets runs of the testbench: ``presetn`` swept across a fill's check and across a ``CTRL`` write
+   * - RV-2
+     - A registered array, which can request a tile's rows only from the cycle after ``tile_ready`` rises, releases
+       the tile with its last read one cycle later too. That read reaches the memory in the cycle in which the drain
+       comes back to the tile, so tiles come every 65 cycles (984.6 rows per kilocycle). The port budgets leave no
+       time for an array that answers ``tile_ready`` in the same cycle.
+     - moderate
+     - None in this release. The interface states the rate for both arrays, and the workload's array, which reads
+       from the first ready cycle, gives 1000.
+     - Density run of the testbench (64 cycles a tile from the first ready cycle); interface, Drain
+   * - RV-3
+     - ``dma_ready`` is registered, so it stays 0 in the cycle after the next fill's buffer is freed, which the list
+       of cases in which it is 0 did not name.
+     - minor
+     - The interface names the cycle after a buffer is freed.
+     - Interface, Buffers and dma_ready

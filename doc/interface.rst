@@ -181,7 +181,7 @@ cases:
   (at most 300 ns after both resets have ended, see Clocks and resets);
 * the three cycles after an accepted bitmap beat (bitmap beats are taken at most one in four cycles);
 * from the cycle after an accepted ``dma_last`` beat until the fill has been checked;
-* the buffer that the next fill goes to still holds a fill.
+* the buffer that the next fill goes to held a fill in the cycle before.
 
 ``dma_ready`` is 1 in every other cycle. Fills are accepted whatever the value of ``CTRL.ENABLE``.
 
@@ -200,8 +200,10 @@ row of every fill is row 0 of a tile.
 From a full buffer, rows are written at one per cycle while no row has more than 32 nonzero bytes (50% density),
 and at 32 value bytes per cycle above that (0.667 rows per cycle at 75%, 0.5 at 100%). The move from one fill to the
 next, and from one tile to the next, costs no cycle when the next fill is in its buffer and the next tile is free.
-An array that reads one row per cycle and releases each tile with its last read does not slow the drain, and at one
-row per cycle a tile becomes ready every 64 cycles. ``STATUS.BUSY`` is 1 while any row or value word is inside the
+An array that requests a tile's rows one per cycle from the first cycle in which its ``tile_ready`` bit is 1, and
+releases the tile with its last read, does not slow the drain, and at one row per cycle a tile becomes ready every 64
+cycles. An array that starts one cycle later gets a tile every 65 cycles, because its last read of a tile then
+reaches the memory in the cycle in which the drain comes back to that tile. ``STATUS.BUSY`` is 1 while any row or value word is inside the
 unit between the buffers and the tile store.
 
 Tile read port
