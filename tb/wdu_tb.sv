@@ -1465,7 +1465,8 @@ module wdu_tb;
     dma_queue.delete();
     tile_ops.delete();
     repeat (shift_cycles) @(negedge clk);
-    note($sformatf("%0d shift cycles, inputs %s", shift_cycles, random_inputs ? "random" : "held"));
+    if (random_inputs) note($sformatf("%0d shift cycles, inputs at random", shift_cycles));
+    else note($sformatf("%0d shift cycles, inputs held", shift_cycles));
 
     // functional mode, then both resets in one instant
     scan_en = 1'b0;
