@@ -85,6 +85,7 @@ module wdu_tb;
   int unsigned seed = 1;
   real         period_ns = 0.909;
   real         pclk_period_ns = 10.0;
+  real         pclk_stretch_ns = 0.0;
   real         clk_high_ns;
   real         clk_low_ns;
   real         watchdog_us = 200.0;
@@ -109,6 +110,16 @@ module wdu_tb;
   // a tile that becomes ready while this is set belongs to a fill that started
   // to drain without ENABLE
   bit          drain_forbidden = 1'b0;
+
+  // the clk domain holds ENABLE at 0 from the second clk edge that samples
+  // presetn low. A fill cannot start before dma_ready shows it checked, so
+  // drain_latency, measured from that cycle to its tile_ready, gives the
+  // earliest cycle in which the fill behind a later tile_ready can have started.
+  bit          enable_hold_armed = 1'b0;
+  int unsigned enable_hold_from = 0;
+  int unsigned drain_latency = 0;
+  bit          presetn_s_prev = 1'b1;
+  bit          presetn_s_cur = 1'b1;
 
   task automatic fail(string msg);
     if (finished) return;
@@ -176,7 +187,8 @@ module wdu_tb;
       pcyc++;
       #(pclk_period_ns / 2);
       pclk = 1'b0;
-      #(pclk_period_ns / 2 - PCLK_SKEW_NS);
+      #(pclk_period_ns / 2 - PCLK_SKEW_NS + pclk_stretch_ns);
+      pclk_stretch_ns = 0.0;
       pclk_monitor();
       #(PCLK_SKEW_NS);
     end
@@ -250,6 +262,8 @@ module wdu_tb;
   int unsigned tile_event_both[$];
   int unsigned both_count = 0;
   int unsigned fills_ended = 0;
+  bit          check_wait = 1'b0;
+  int unsigned checked_at = 0;
 
   // counter history for reads during traffic
   localparam int HIST = 1024;
@@ -315,6 +329,7 @@ module wdu_tb;
       released_at = '{-1000, -1000};
       bitmap_quiet = 0;
       last_quiet = 1'b0;
+      check_wait = 1'b0;
       ready_deadline = 0;
       err_bits_known = 1'b0;
     end else if (clk_armed) begin
@@ -337,6 +352,10 @@ module wdu_tb;
       clk_in_reset = 1'b0;
       clk_reset_end = cyc + 1;
     end
+    presetn_s_prev = presetn_s_cur;
+    presetn_s_cur = (presetn === 1'b1);
+    if (enable_hold_armed && enable_hold_from == 0 && !presetn_s_cur && !presetn_s_prev)
+      enable_hold_from = cyc + 1;
   endtask
 
   task automatic sample_dma(bit loose);
@@ -358,6 +377,11 @@ module wdu_tb;
       ready_deadline = 0;
     end
 
+    if (check_wait && dma_ready === 1'b1) begin
+      check_wait = 1'b0;
+      checked_at = cyc;
+    end
+
     dma_took = (dma_valid === 1'b1) && (dma_ready === 1'b1);
     if (!dma_took) return;
     beat.kind = dma_kind;
@@ -367,6 +391,7 @@ module wdu_tb;
     if (beat.kind == BITMAP) bitmap_quiet = 3;
     if (model.accept(beat)) begin
       last_quiet = 1'b1;
+      check_wait = 1'b1;
       fills_ended++;
       if (!model.last_good) note_error(0);
       // the next fill's buffer is known to be free
@@ -412,6 +437,9 @@ module wdu_tb;
         msg = model.tile_ready_rise(t);
         if (msg != "") fail(msg);
         if (drain_forbidden) fail($sformatf("tile %0d became ready, but no fill may start to drain now", t));
+        if (enable_hold_armed && enable_hold_from != 0 && cyc >= enable_hold_from + drain_latency)
+          fail($sformatf("tile %0d became ready, so its fill started in cycle %0d or later, but presetn holds ENABLE at 0 from cycle %0d",
+                         t, cyc - drain_latency, enable_hold_from));
         if (int'(cyc) < released_at[t] + 64)
           fail($sformatf("tile %0d ready again %0d cycles after its release", t, int'(cyc) - released_at[t]));
         tiles_ready_count++;
@@ -2064,6 +2092,87 @@ module wdu_tb;
       wait_drained();
     end
     check_regs();
+
+    presetn_enable_hold();
+    check_regs();
+  endtask
+
+  // presetn from this falling edge for the minimum length, then CTRL and
+  // STATUS.ENABLED must read 0 until CTRL is written again
+  task automatic presetn_from_here();
+    presetn = 1'b0;
+    while (prst_low_edges < reset_cycles) @(negedge pclk);
+    presetn = 1'b1;
+    wait_out_of_reset();
+    settle();
+    check_reg(A_CTRL, 32'h0, 32'hFFFF_FFFF, " CTRL after presetn");
+    check_reg(A_STATUS, 32'h0, 32'h0000_0200, " STATUS.ENABLED after presetn");
+  endtask
+
+  // presetn asserted in each clk cycle around two events: a fill checked with
+  // ENABLE at 1, and CTRL.ENABLE = 1 reaching the clk domain while a fill
+  // waits. No fill may start from the second edge that samples presetn low,
+  // so every fill that drains before CTRL is written again must have started
+  // before it, and each sweep must see both outcomes.
+  task automatic presetn_enable_hold();
+    int unsigned drained;
+
+    // drain latency from the first cycle with dma_ready after the check
+    set_enable(1'b1);
+    wait_drained();
+    send(fill_uniform(64, 16, ORDER_VALUES_FIRST));
+    wait_tiles(tiles_ready_count + 1);
+    drain_latency = tile_event_cycle[$] - checked_at;
+    note($sformatf("drain latency %0d cycles", drain_latency));
+    wait_drained();
+
+    for (int phase = 0; phase < 2; phase++) begin
+      // pclk moved half a clk cycle
+      if (phase == 1) begin
+        pclk_stretch_ns = period_ns / 2;
+        repeat (2) @(negedge pclk);
+      end
+
+      // fill checked as presetn is asserted
+      drained = 0;
+      for (int offset = 0; offset < 12; offset++) begin
+        int unsigned ended = fills_ended;
+        int unsigned tiles = tiles_ready_count;
+        enable_hold_from = 0;
+        enable_hold_armed = 1'b1;
+        send(fill_uniform(64, 16, ORDER_VALUES_FIRST));
+        while (fills_ended == ended) @(negedge clk);
+        repeat (offset) @(negedge clk);
+        presetn_from_here();
+        if (tiles_ready_count != tiles) drained++;
+        enable_hold_armed = 1'b0;
+        set_enable(1'b1);
+        wait_drained();
+      end
+      note($sformatf("fill checked around presetn: %0d of 12 drained before CTRL was written again", drained));
+      if (drained == 0 || drained == 12) fail("presetn sweep around the fill check saw one outcome only");
+
+      // ENABLE = 1 crossing as presetn is asserted
+      drained = 0;
+      for (int offset = 0; offset < 76; offset++) begin
+        int unsigned tiles;
+        restart_crossings();
+        send(fill_uniform(64, 16, ORDER_VALUES_FIRST));
+        wait_good(1, 1000);
+        tiles = tiles_ready_count;
+        enable_hold_from = 0;
+        enable_hold_armed = 1'b1;
+        apb_write(A_CTRL, 32'h1);
+        repeat (offset) @(negedge clk);
+        presetn_from_here();
+        if (tiles_ready_count != tiles) drained++;
+        enable_hold_armed = 1'b0;
+        set_enable(1'b1, 1'b0);
+        wait_drained();
+      end
+      note($sformatf("ENABLE crossing around presetn: %0d of 76 drained before CTRL was written again", drained));
+      if (drained == 0 || drained == 76) fail("presetn sweep around the ENABLE crossing saw one outcome only");
+    end
   endtask
 
   // both resets together start both crossings afresh, so that the rounds which
