@@ -335,7 +335,8 @@ that waits for the value stream showed no fault.
        although ``CTRL`` then reads 0.
      - moderate
      - The ``clk`` domain's ``ENABLE`` is the held flop masked by the copy of ``presetn``, 0 from the second edge.
-     - Regs and resets runs of the testbench: ``presetn`` swept across a fill's check and across a ``CTRL`` write
+     - Reset-sweep run of the testbench: ``presetn`` asserted in each cycle around a fill's check and around a
+       ``CTRL`` write, at two ``pclk`` phases
    * - RV-2
      - A registered array, which can request a tile's rows only from the cycle after ``tile_ready`` rises, releases
        the tile with its last read one cycle later too. That read reaches the memory in the cycle in which the drain
