@@ -96,8 +96,8 @@ whole block. Signals use M1 to M7 only. The block's own static drop limit is 2% 
 pins held at the nominal supply, and the drop of the cluster grid above the pins adds to that figure. The README
 gives the measured drop.
 
-At the workload at SS the block draws 60.57 mW at 1.1 GHz and 61.22 mW at 1.25 GHz, the A0 ECO layouts that are
-handed off 60.93 and 61.58 mW, and A1 60.94 and 61.59 mW, about 97 and 98 mA from the 0.63 V supply (run R31). The
+At the workload at SS the block draws 60.64 mW at 1.1 GHz and 61.38 mW at 1.25 GHz, the A0 ECO layouts that are
+handed off 61.00 and 61.75 mW, and A1 61.00 and 61.76 mW, about 97 and 98 mA from the 0.63 V supply (run R37). The
 macros take 48.3 mW of it, of which
 40 mW is the fixed figure of the specification for the ten instances; their clocks run only in the cycles that
 access them. The figures of the next paragraph are those of the sizing case, with every macro clocked in every
@@ -141,7 +141,7 @@ figures in ``build/handoff/check.txt``, which is written only when all of them p
 ``make handoff GRADE=1g25`` writes the views of the 1.25 GHz grade's ECO layout into ``build/handoff_1g25/`` in the
 same way. ``make handoff-a1`` writes revision A1's views from its patched layout into ``build/handoff_a1/``, and
 ``build/handoff_a1_1g25/`` with ``GRADE=1g25``, building the metal patch first where it is missing. The figures
-below are those of the layouts of run R31, A0's ECO layouts and A1's patched ones. Each set took about a minute, one
+below are those of the layouts of run R37, A0's ECO layouts and A1's patched ones. Each set took about a minute, one
 four-thread session at a time.
 
 .. list-table::
@@ -177,8 +177,8 @@ four-thread session at a time.
      - The port-budget procedures, replaced by their results
 
 The GDS is checked against the DEF that sign-off reads. It must have the single top cell ``wdu``, the DEF's outline
-(183.384 x 214.920 um) and, master by master, the DEF's placed cells (120,563 of 183 masters at 1.1 GHz, 121,249
-of 254 at 1.25 GHz, in both revisions). The DEF must in turn
+(183.384 x 214.920 um) and, master by master, the DEF's placed cells (122,812 of 177 masters at 1.1 GHz, 122,021
+of 246 at 1.25 GHz, in both revisions). The DEF must in turn
 have the database's instance count and die area.
 
 The abstract has the full outline, the 1,992 signal pins (904 shapes on M4 at the west and east edges, 544 each on M5
@@ -194,8 +194,8 @@ The timing models are written from the functional constraints as ``write_sdc`` g
 ``set_driving_cell`` lines, because ``write_timing_model`` counts an input's driving cell into every arc, the clock
 port's included. The constraints' derates (5% for on-chip variation, 10% on the macros) are in force. They enter the
 setup and hold checks and the minimum periods, so the cluster must not derate these again. At SS the first entry of
-the ``dma_valid`` setup check is 6.5 ps and that of its hold check 160.4 ps in A0 (0.9 and 167.2 ps in A1), and
--42.1 and 181.3 ps at 1.25 GHz (-45.6 and 185.9 ps in A1). Each corner is written in a session that has
+the ``dma_valid`` setup check is -3.0 ps and that of its hold check 153.5 ps in A0 (-2.9 and 153.7 ps in A1), and
+-48.8 and 171.8 ps at 1.25 GHz (-49.0 and 172.0 ps in A1). Each corner is written in a session that has
 loaded only that corner's libraries. A model written from an earlier layout with both SS and FF loaded took the SS
 minimum period of ``clk`` at FF (890.4 ps for 484.1 ps), though its clock-to-output arcs were right. Each model contains the following.
 
@@ -230,71 +230,71 @@ estimates.
      - ``clk`` minimum period
      - ``pclk`` minimum period
    * - SS, 1.1 GHz, A0
-     - 253.4 ps
-     - 707.8 ps
-     - 871.7 ps (estimate)
-     - 1155.1 ps (estimate)
+     - 302.0 ps
+     - 676.5 ps
+     - 869.8 ps (estimate)
+     - 834.1 ps (estimate)
    * - TT, 1.1 GHz, A0
-     - 179.0 ps
-     - 480.2 ps
-     - 619.4 ps
-     - 799.8 ps
+     - 211.9 ps
+     - 462.1 ps
+     - 626.1 ps
+     - 572.4 ps
    * - FF, 1.1 GHz, A0
-     - 136.2 ps
-     - 350.9 ps
-     - 486.6 ps (estimate)
-     - 600.3 ps (estimate)
+     - 160.2 ps
+     - 341.1 ps
+     - 490.1 ps (estimate)
+     - 423.1 ps (estimate)
    * - SS, 1.1 GHz, A1
-     - 256.6 ps
-     - 716.2 ps
-     - 880.8 ps (estimate)
-     - 1175.0 ps (estimate)
+     - 302.1 ps
+     - 682.6 ps
+     - 869.9 ps (estimate)
+     - 841.7 ps (estimate)
    * - TT, 1.1 GHz, A1
-     - 181.7 ps
-     - 487.5 ps
-     - 624.5 ps
-     - 814.3 ps
+     - 212.0 ps
+     - 466.1 ps
+     - 626.1 ps
+     - 577.2 ps
    * - FF, 1.1 GHz, A1
-     - 138.8 ps
-     - 358.2 ps
-     - 491.6 ps (estimate)
-     - 614.3 ps (estimate)
+     - 160.3 ps
+     - 343.9 ps
+     - 490.1 ps (estimate)
+     - 426.5 ps (estimate)
    * - SS, 1.25 GHz, A0
-     - 267.9 ps
-     - 703.0 ps
-     - 786.9 ps (estimate)
-     - 911.1 ps (estimate)
+     - 262.1 ps
+     - 585.6 ps
+     - 789.0 ps (estimate)
+     - 799.0 ps (estimate)
    * - TT, 1.25 GHz, A0
-     - 190.0 ps
-     - 478.7 ps
-     - 573.1 ps
-     - 632.2 ps
+     - 186.2 ps
+     - 408.0 ps
+     - 582.5 ps
+     - 542.2 ps
    * - FF, 1.25 GHz, A0
-     - 145.0 ps
-     - 353.1 ps
-     - 459.0 ps (estimate)
-     - 474.2 ps (estimate)
+     - 142.6 ps
+     - 317.6 ps
+     - 468.5 ps (estimate)
+     - 403.9 ps (estimate)
    * - SS, 1.25 GHz, A1
-     - 270.4 ps
-     - 709.6 ps
-     - 788.4 ps (estimate)
-     - 918.7 ps (estimate)
+     - 262.2 ps
+     - 586.7 ps
+     - 791.2 ps (estimate)
+     - 801.2 ps (estimate)
    * - TT, 1.25 GHz, A1
-     - 192.2 ps
-     - 483.9 ps
-     - 576.1 ps
-     - 638.7 ps
+     - 186.2 ps
+     - 408.2 ps
+     - 583.9 ps
+     - 544.5 ps
    * - FF, 1.25 GHz, A1
-     - 147.0 ps
-     - 358.1 ps
-     - 461.4 ps (estimate)
-     - 480.3 ps (estimate)
+     - 142.6 ps
+     - 317.7 ps
+     - 469.5 ps (estimate)
+     - 404.8 ps (estimate)
 
 The check reads the three models back with ``read_liberty``. Their pins must equal the database's ports, and each of
 the four figures above must grow from FF to TT to SS, which the mixed-corner model above fails.
 
 The netlist is the database written without its CORE SPACER and CORE WELLTAP cells, that is fill, decap and taps.
-It holds 33,469 instances at 1.1 GHz and 34,397 at 1.25 GHz in both revisions, the 10 macros, the tie cells and the
+It holds 34,109 instances at 1.1 GHz and 35,581 at 1.25 GHz in both revisions, the 10 macros, the tie cells and the
 1,008 spare cells included, and must name the same cells as
 ``HANDOFF_NETLIST``. It has no supply connections and serves simulation and timing.
 
@@ -400,6 +400,12 @@ project's own checks and the figures, and later commits of a release change only
      - The two surviving mutants answered: mutant 12 by a worked case within the interface (R35), mutant 20 by an
        induction proof that its state is not reached from reset (R36). No design or bench change: every DEF equals
        R33's.
+   * - 1.7
+     - R37, ``54ea1c7``
+     - A fill starts to drain only with its first bitmap read, the ``clk`` domain holds ``ENABLE`` at 0 while
+       ``presetn`` is asserted, the design's assertions are disarmed in test mode, a tile becomes ready with its 64th
+       write at full rate and a drain starts behind a full value queue (1000 rows per kilocycle), and the hand-off
+       extraction sets the via resistance. New layouts of both grades with their ECOs, and A1's lists written again.
 
 RTL changes since the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -349,3 +349,13 @@ Overflow is global-route overflow in tracks. A record of each run that decided s
      -
      -
      - ``r36_mutant_20_induction``
+   * - R37
+     - release 1.7: new RTL, both revisions of both grades to GDS, ECO and metal patch with A1's lists written again,
+       whole sign-off of six configurations with record
+     - +46.2, +43.1 ECO, +43.1 A1; +20.9, +16.1 ECO, +15.7 A1 at 1.25 GHz
+     - 0
+     - +8.1, +8.1 ECO, +8.1 A1; +8.2, +8.2, +8.2 at 1.25 GHz
+     - 31 tracks, 62 at 1.25 GHz
+     - 0
+     - 183.4 x 214.9
+     - ``r37_release_1_7``
