@@ -404,8 +404,9 @@ project's own checks and the figures, and later commits of a release change only
      - R37, ``54ea1c7``
      - A fill starts to drain only with its first bitmap read, the ``clk`` domain holds ``ENABLE`` at 0 while
        ``presetn`` is asserted, the design's assertions are disarmed in test mode, a tile becomes ready with its 64th
-       write at full rate and a drain starts behind a full value queue (1000 rows per kilocycle), and the hand-off
-       extraction sets the via resistance. New layouts of both grades with their ECOs, and A1's lists written again.
+       write at full rate and a drain from an empty bitmap queue waits for the value stream (1000 rows per
+       kilocycle), and the hand-off extraction sets the via resistance. New layouts of both grades with their ECOs,
+       and A1's lists written again.
 
 RTL changes since the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -415,12 +416,14 @@ report: the assertions are judged after a first reset cycle (``228e0fb``, netlis
 shift flags are declared packed so that sign-off's reader pairs their lanes (``8878101``), and the ingress beat
 register is gated on ``ready_q``. Release 1.3 changed the RTL for the power goal, with the macro and register block
 gates (``7b9123d``) and the ``presetn`` reset select (``dcdfd7e``). Release 1.4 drives the revision field from tie
-cells (``b0a8872``), after which ``ID`` still reads 0x5744_0001. Release 1.7 (``00b27f6``) starts a fill's drain
-only with its first bitmap read, holds ``ENABLE`` at 0 in the ``clk`` domain while ``presetn`` is asserted, disarms the
-design's assertions in test mode, makes a tile ready with its 64th write at full rate and starts a drain behind a full
-value queue. A1's changes are patches in ``eco/a1`` that make applies to copies, so ``rtl/`` holds A0. The x-check and
-scan benches and the model stay as locked and pass unchanged on A0. The testbench gained the tests of release 1.7,
-and its bound on a tile's ready time after its release follows the interface (64 cycles). The outline is frozen at a core of 179.280 x 210.600 um and a die of 183.384 x 214.920 um.
+cells (``b0a8872``), after which ``ID`` still reads 0x5744_0001. Release 1.7 (``00b27f6``, ``0909ab3``) starts a
+fill's drain only with its first bitmap read, holds ``ENABLE`` at 0 in the ``clk`` domain while ``presetn`` is
+asserted, disarms the design's assertions in test mode, makes a tile ready with its 64th write at full rate, and
+holds the first row of a drain that starts from an empty bitmap queue until the value stream stops reading. A1's
+changes are patches in ``eco/a1`` that make applies to copies, so ``rtl/`` holds A0. The x-check and scan benches and
+the model stay as locked and pass unchanged on A0. The testbench gained the tests of release 1.7, and its bound on a
+tile's ready time after its release follows the interface (64 cycles). The outline is frozen at a core of
+179.280 x 210.600 um and a die of 183.384 x 214.920 um.
 
 A new A1 patch
 ~~~~~~~~~~~~~~
