@@ -91,7 +91,7 @@ module wdu #(
   logic         stall;
 
   logic         row_valid;
-  logic         next_row_valid;
+  logic [1:0]   next_rows_valid;
   logic [511:0] row_data;
   logic         row_ready;
 
@@ -245,19 +245,19 @@ module wdu #(
   );
 
   wdu_expand u_expand (
-    .clk            (clk),
-    .reset          (reset),
-    .scan_en        (scan_en),
-    .realign_valid  (realign_valid),
-    .realign_data   (realign_data),
-    .realign_bitmap (realign_bitmap),
-    .realign_index  (realign_index),
-    .stall          (stall),
-    .row_valid      (row_valid),
-    .next_row_valid (next_row_valid),
-    .row_data       (row_data),
-    .row_ready      (row_ready),
-    .busy           (expand_busy)
+    .clk             (clk),
+    .reset           (reset),
+    .scan_en         (scan_en),
+    .realign_valid   (realign_valid),
+    .realign_data    (realign_data),
+    .realign_bitmap  (realign_bitmap),
+    .realign_index   (realign_index),
+    .stall           (stall),
+    .row_valid       (row_valid),
+    .next_rows_valid (next_rows_valid),
+    .row_data        (row_data),
+    .row_ready       (row_ready),
+    .busy            (expand_busy)
   );
 
   // tile side
@@ -267,7 +267,7 @@ module wdu #(
     .scan_en             (scan_en),
     .scan_mode           (scan_mode),
     .row_valid           (row_valid),
-    .next_row_valid      (next_row_valid),
+    .next_rows_valid     (next_rows_valid),
     .row_data            (row_data),
     .row_ready           (row_ready),
     .tile_rd_en          (tile_rd_en),

@@ -10,7 +10,7 @@ module wdu_expand (
   output logic         stall,
 
   output logic         row_valid,
-  output logic         next_row_valid,
+  output logic [1:0]   next_rows_valid,
   output logic [511:0] row_data,
   input  logic         row_ready,
 
@@ -150,7 +150,7 @@ module wdu_expand (
   end
 
   assign row_valid = row_valid_q;
-  assign next_row_valid = e1_valid_q;
+  assign next_rows_valid = {realign_valid, e1_valid_q};
   assign row_data = row_data_q;
   assign busy = e1_valid_q || row_valid_q;
 

@@ -5,7 +5,7 @@ module wdu_tile_store (
   input  logic         scan_mode,
 
   input  logic         row_valid,
-  input  logic         next_row_valid,
+  input  logic [1:0]   next_rows_valid,
   input  logic [511:0] row_data,
   output logic         row_ready,
 
@@ -27,6 +27,8 @@ module wdu_tile_store (
   logic         tile_full;
   logic         tile_early;
   logic [1:0]   tile_ready_q;
+  logic [1:0]   tile_ready_last_q;
+  logic [1:0]   tile_readable;
   logic [1:0]   release_valid;
   logic [1:0]   release_error;
 
@@ -60,18 +62,20 @@ module wdu_tile_store (
   // write side
   // a read of the write tile in its macro cycle holds the write, which covers a
   // read requested together with the release of that tile. A tile made ready
-  // early still takes its 64th row.
+  // early still takes its last rows.
   assign row_ready = !reset
-                  && (!tile_ready_q[write_tile_q] || write_row_q == 6'd63)
+                  && (!tile_ready_q[write_tile_q] || write_row_q >= 6'd62)
                   && !(access_valid_q && access_tile_q == write_tile_q);
   assign write_fire = row_valid && row_ready;
   assign tile_full = write_fire && write_row_q == 6'd63;
 
-  // the 64th row is certain in the next cycle when the 63rd is written with
-  // another row behind it, so the tile is made ready together with that write.
-  // The array's last read of a tile then reaches the macros one cycle before
-  // the drain comes back to the tile.
-  assign tile_early = write_fire && write_row_q == 6'd62 && next_row_valid;
+  // the tile is made ready as soon as its last rows are certain: with the 62nd
+  // write when two rows are behind it, else with the 63rd when one is. An array
+  // that samples tile_ready then reads from the 64th write on, and its last read
+  // of a tile reaches the macros before the drain comes back to the tile.
+  assign tile_early = write_fire
+                   && (write_row_q == 6'd61 && next_rows_valid == 2'b11
+                    || write_row_q == 6'd62 && next_rows_valid[0]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -86,13 +90,18 @@ module wdu_tile_store (
   end
 
   // tile states, the ready flops are the port registers
-  assign release_valid = reset ? 2'b00 : tile_release & tile_ready_q;
-  assign release_error = reset ? 2'b00 : tile_release & ~tile_ready_q;
+  // a tile is read and released from the cycle after its ready bit rises,
+  // since the macros may still take its last row in the first ready cycle
+  assign tile_readable = tile_ready_q & tile_ready_last_q;
+  assign release_valid = reset ? 2'b00 : tile_release & tile_readable;
+  assign release_error = reset ? 2'b00 : tile_release & ~tile_readable;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       tile_ready_q <= 2'b00;
+      tile_ready_last_q <= 2'b00;
     end else begin
+      tile_ready_last_q <= tile_ready_q;
       for (int t = 0; t < 2; t++) begin
         tile_ready_q[t] <= (tile_ready_q[t] && !release_valid[t])
                         || ((tile_early || tile_full && !tile_ready_q[t]) && write_tile_q == t[0]);
@@ -102,10 +111,10 @@ module wdu_tile_store (
 
   assign tile_ready = tile_ready_q & {2{!reset}};
 
-  // read request, judged by the ready flop in the request cycle
+  // read request
   assign request_tile = tile_rd_addr[6];
-  assign request_allowed = tile_rd_en && !reset && tile_ready_q[request_tile];
-  assign request_error = tile_rd_en && !reset && !tile_ready_q[request_tile];
+  assign request_allowed = tile_rd_en && !reset && tile_readable[request_tile];
+  assign request_error = tile_rd_en && !reset && !tile_readable[request_tile];
 
   always_ff @(posedge clk) begin
     if (reset) begin
