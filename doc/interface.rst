@@ -200,33 +200,42 @@ row of every fill is row 0 of a tile.
 From a full buffer, rows are written at one per cycle while no row has more than 32 nonzero bytes (50% density),
 and at 32 value bytes per cycle above that (0.667 rows per cycle at 75%, 0.5 at 100%). The move from one fill to the
 next, and from one tile to the next, costs no cycle when the next fill is in its buffer and the next tile is free.
-An array that requests a tile's rows one per cycle from the first cycle in which its ``tile_ready`` bit is 1, and
-releases the tile with its last read, does not slow the drain, and at one row per cycle a tile becomes ready every 64
-cycles. An array that starts one cycle later gets a tile every 65 cycles, because its last read of a tile then
-reaches the memory in the cycle in which the drain comes back to that tile. ``STATUS.BUSY`` is 1 while any row or value word is inside the
+An array that samples ``tile_ready`` at each rising edge, requests a tile's rows one per cycle from the cycle after
+it has seen the tile's bit at 1, and releases the tile with its last read, does not slow the drain, and at one row
+per cycle a tile becomes ready every 64 cycles. The port budgets allow no faster reaction to ``tile_ready``.
+``STATUS.BUSY`` is 1 while any row or value word is inside the
 unit between the buffers and the tile store.
 
 Tile read port
 --------------
 
-``tile_ready[t]`` rises in the cycle in which the 64th row of tile ``t`` is written if the 63rd row was written in
-the cycle before, as at full rate, and otherwise in the cycle after the 64th row is written. It stays 1 until the
-array releases the tile by a cycle with ``tile_release[t]`` at 1. ``tile_ready[t]`` is 0 from the cycle after the
-release. Rows of the next fill are then written into that tile. A release of a tile whose
-``tile_ready`` bit is 0 is ignored, increments ``RELEASE_ERRORS`` and sets ``STATUS.RELEASE_ERR``.
+``tile_ready[t]`` rises as soon as the last rows of tile ``t`` are certain to be written in the next cycles:
+
+* in the cycle in which the 63rd row is written, when the 62nd, 63rd and 64th rows are written in three consecutive
+  cycles, as at full rate;
+* otherwise in the cycle in which the 64th row is written, when the 63rd and 64th rows are written in consecutive
+  cycles;
+* otherwise in the cycle after the 64th row is written.
+
+The tile can be read and released from the cycle after ``tile_ready[t]`` rises, that is in every cycle in which
+``tile_ready[t]`` is 1 and was 1 in the cycle before. The 64th row is written by then, and a read made then does not
+meet a write. ``tile_ready[t]`` stays 1 until the array releases the tile by a cycle with ``tile_release[t]`` at 1,
+and is 0 from the cycle after the release. Rows of the next fill are then written into that tile. A release in any
+other cycle, in which ``tile_ready[t]`` is 0 or rose, is ignored, increments ``RELEASE_ERRORS`` and sets
+``STATUS.RELEASE_ERR``.
 
 A read is requested by a cycle with ``tile_rd_en`` at 1 and the tile and row on ``tile_rd_addr``. For a request in
 cycle ``n``, ``tile_rd_valid`` is 1 in cycle ``n + 3`` with the row on ``tile_rd_data``. A request can be made in
 every cycle, and responses come in request order. ``tile_rd_valid`` is 0 in every cycle without a response, and
 ``tile_rd_data`` is then 0.
 
-Whether a read is allowed depends on ``tile_ready`` in the cycle of the request:
+Whether a read is allowed depends on ``tile_ready`` in the cycle of the request and the cycle before:
 
-* ``tile_ready[t]`` is 1: the row is returned. This includes a read in the first cycle of ``tile_ready[t]``, and a
-  read in the same cycle as the release of the tile, which is served from the tile before any row of the next fill
-  is written.
-* ``tile_ready[t]`` is 0: the response is a row of zeros, with ``tile_rd_valid`` at 1, ``READ_ERRORS`` is
-  incremented and ``STATUS.READ_ERR`` is set. The request never reaches the tile's memory.
+* ``tile_ready[t]`` is 1 in both: the row is returned. This includes a read in the same cycle as the release of the
+  tile, which is served from the tile before any row of the next fill is written.
+* otherwise, that is when ``tile_ready[t]`` is 0 or rises in the cycle of the request: the response is a row of
+  zeros, with ``tile_rd_valid`` at 1, ``READ_ERRORS`` is incremented and ``STATUS.READ_ERR`` is set. The request
+  never reaches the tile's memory.
 
 A release and a read request of the other tile in one cycle are independent. Both bits of ``tile_release`` may be
 set in one cycle.
@@ -317,11 +326,11 @@ Bits that the tables do not name read 0.
    * - 1
      - ``READ_ERR``
      - W1C
-     - A tile that was not ready was read
+     - A tile was read outside the cycles in which it can be read
    * - 2
      - ``RELEASE_ERR``
      - W1C
-     - A tile that was not ready was released
+     - A tile was released outside the cycles in which it can be released
    * - 5:4
      - ``BUFFER_FULL``
      - RO
