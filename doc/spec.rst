@@ -119,10 +119,14 @@ use, so without this start the queue would hold only the two or three words that
 gives it, and a run of rows above 32 bytes would stall R.
 
 A row whose W stage cannot write, because the write tile is still held by the array, holds R, E1 and E2 through
-their clock gates. A tile is marked ready in the cycle of its 64th write when its 63rd write has another row behind
-it in E1, since the 64th write is then certain, and otherwise in the cycle after the 64th write. The array's last
-read of a tile, requested together with the release, then reaches the macros before the drain comes back to that
-tile, which the drain's first write would otherwise wait for.
+their clock gates. Nothing else holds them, so a row in E1 is written in the next cycle and a row in the realign
+output register in the cycle after. A tile is therefore marked ready with its 62nd write when both of those registers
+hold a row, with its 63rd write when only E1 does, and otherwise in the cycle after its 64th write. The array samples
+``tile_ready`` at a clock edge and reads in the next cycle at the earliest, and the tile can be read only from the
+cycle after its ready bit rises, which is no earlier than the cycle of the 64th write. A read takes one cycle to reach the macros, so with
+the early ready the array's first read of a tile reaches them in the cycle after the 64th write, and its last read,
+made together with the release, reaches them before the drain comes back to that tile. Each tile's macros then carry
+64 writes and 64 reads in every 128 cycles with no idle cycle, which is what one row per cycle needs.
 
 The value queue depth ``VQ_DEPTH`` is the sizing parameter of the block (6 to 8 entries). It is set at the first
 synthesis to the value whose cell count is nearest the planned 48,000. Synthesis gave 24,709, 25,471 and 25,943
@@ -172,9 +176,10 @@ derate and every figure that rests on them is an estimate. The project models ea
 model, because the kit ships only an empty model of the 64x256 macro and its other models OR their writes.
 
 A buffer is written only while it is being filled and read only while it drains. A tile's macros are written only
-while the tile is being filled. A read of a tile that is not ready never reaches its macros. A read requested in the
-cycle in which its tile is released reaches the macro in the next cycle, and the write side waits one cycle for it
-before it writes the first row of the next fill. No macro therefore sees a read and a write in one cycle.
+while the tile is being filled. A read of a tile that is not ready, or that is made in the cycle in which the
+tile's ready bit rises, never reaches its macros. A read requested in the cycle in which its tile is released
+reaches the macro in the next cycle, and the write side waits one cycle for it before it writes the first row of the
+next fill. No macro therefore sees a read and a write in one cycle.
 
 Macro clock gating
 ~~~~~~~~~~~~~~~~~~
