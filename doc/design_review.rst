@@ -343,9 +343,11 @@ that waits for the value stream showed no fault.
        comes back to the tile, so tiles come every 65 cycles (984.6 rows per kilocycle). The port budgets leave no
        time for an array that answers ``tile_ready`` in the same cycle.
      - moderate
-     - None in this release. The interface states the rate for both arrays, and the workload's array, which reads
-       from the first ready cycle, gives 1000.
-     - Density run of the testbench (64 cycles a tile from the first ready cycle); interface, Drain
+     - Mended in release 1.8. The tile is made ready with its 62nd write when its last two rows are in the
+       pipeline, and it is read and released from the cycle after its ready bit rises, so an array that samples
+       ``tile_ready`` gets a tile every 64 cycles.
+     - Workload and density runs of the testbench, whose array samples ``tile_ready`` (every tile 64 cycles after
+       the one before); tileport run (a read and a release in the first ready cycle)
    * - RV-3
      - ``dma_ready`` is registered, so it stays 0 in the cycle after the next fill's buffer is freed, which the list
        of cases in which it is 0 did not name.

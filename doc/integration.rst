@@ -87,6 +87,10 @@ Latencies
 ``act_out`` repeats ``act_in`` exactly two cycles later, through resets. Tile-read data follows its request by three
 cycles. The array schedule may rely on both numbers.
 
+The array reads and releases a tile from the cycle after it has sampled the tile's ``tile_ready`` bit at 1, as its
+365 ps budgets require. A read or release in the cycle in which the bit rises is a protocol error. An array that
+reads one row per cycle and releases each tile with its last read gets a tile every 64 cycles up to 50% density.
+
 Power
 -----
 

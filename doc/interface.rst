@@ -77,7 +77,7 @@ of a bus occupies bits ``8i+7`` down to ``8i``.
    * - ``tile_ready[1:0]``
      - out
      - clk
-     - Tile ``t`` holds 64 complete rows
+     - Tile ``t`` is ready, and can be read and released from the cycle after the bit rises
    * - ``tile_release[1:0]``
      - in
      - clk
@@ -197,32 +197,27 @@ bit ``i`` is set, and 0 when it is clear. Rows go into the tile store in order. 
 fills since reset goes to tile ``floor(r / 64) mod 2``, row ``r mod 64``. Because a fill holds whole tiles, the first
 row of every fill is row 0 of a tile.
 
-From a full buffer, rows are written at one per cycle while no row has more than 32 nonzero bytes (50% density),
-and at 32 value bytes per cycle above that (0.667 rows per cycle at 75%, 0.5 at 100%). The move from one fill to the
-next, and from one tile to the next, costs no cycle when the next fill is in its buffer and the next tile is free.
-An array that samples ``tile_ready`` at each rising edge, requests a tile's rows one per cycle from the cycle after
-it has seen the tile's bit at 1, and releases the tile with its last read, does not slow the drain, and at one row
-per cycle a tile becomes ready every 64 cycles. The port budgets allow no faster reaction to ``tile_ready``.
-``STATUS.BUSY`` is 1 while any row or value word is inside the
-unit between the buffers and the tile store.
+From a full buffer, rows are written at one per cycle while no row has more than 32 nonzero bytes (50% density), and
+at 32 value bytes per cycle above that (0.667 rows per cycle at 75%, 0.5 at 100%). The move from one fill to the
+next, and from one tile to the next, costs no cycle when the next fill is in its buffer and the next tile is free. An
+array that samples ``tile_ready`` at each rising edge, requests a tile's rows one per cycle from the cycle after it
+has seen the tile's bit at 1, and releases the tile with its last read, does not slow the drain, and at one row per
+cycle a tile becomes ready every 64 cycles. The port budgets allow no faster reaction to ``tile_ready``.
+``STATUS.BUSY`` is 1 while any row or value word is inside the unit between the buffers and the tile store.
 
 Tile read port
 --------------
 
-``tile_ready[t]`` rises as soon as the last rows of tile ``t`` are certain to be written in the next cycles:
-
-* in the cycle in which the 63rd row is written, when the 62nd, 63rd and 64th rows are written in three consecutive
-  cycles, as at full rate;
-* otherwise in the cycle in which the 64th row is written, when the 63rd and 64th rows are written in consecutive
-  cycles;
-* otherwise in the cycle after the 64th row is written.
+``tile_ready[t]`` rises in the cycle before the 64th row of tile ``t`` is written, which at full rate is the cycle
+of the 63rd row's write. From a release of the tile to the next rise of its bit there are therefore at least 63
+cycles, or 64 when a read of the tile is requested in the cycle of the release.
 
 The tile can be read and released from the cycle after ``tile_ready[t]`` rises, that is in every cycle in which
-``tile_ready[t]`` is 1 and was 1 in the cycle before. The 64th row is written by then, and a read made then does not
-meet a write. ``tile_ready[t]`` stays 1 until the array releases the tile by a cycle with ``tile_release[t]`` at 1,
-and is 0 from the cycle after the release. Rows of the next fill are then written into that tile. A release in any
-other cycle, in which ``tile_ready[t]`` is 0 or rose, is ignored, increments ``RELEASE_ERRORS`` and sets
-``STATUS.RELEASE_ERR``.
+``tile_ready[t]`` is 1 and was 1 in the cycle before. The 64th row is written in the first of these cycles, and a
+read made then reaches the memory in the next. ``tile_ready[t]`` stays 1 until the array releases the tile by a cycle
+with ``tile_release[t]`` at 1, and is 0 from the cycle after the release. Rows of the next fill are then written into
+that tile. A release in any other cycle, in which ``tile_ready[t]`` is 0 or rose, is ignored, increments
+``RELEASE_ERRORS`` and sets ``STATUS.RELEASE_ERR``.
 
 A read is requested by a cycle with ``tile_rd_en`` at 1 and the tile and row on ``tile_rd_addr``. For a request in
 cycle ``n``, ``tile_rd_valid`` is 1 in cycle ``n + 3`` with the row on ``tile_rd_data``. A request can be made in

@@ -118,15 +118,18 @@ so that the whole value queue stands ahead of the rows. At 50% mean density the 
 use, so without this start the queue would hold only the two or three words that the bitmap pipeline's extra cycle
 gives it, and a run of rows above 32 bytes would stall R.
 
-A row whose W stage cannot write, because the write tile is still held by the array, holds R, E1 and E2 through
-their clock gates. Nothing else holds them, so a row in E1 is written in the next cycle and a row in the realign
-output register in the cycle after. A tile is therefore marked ready with its 62nd write when both of those registers
-hold a row, with its 63rd write when only E1 does, and otherwise in the cycle after its 64th write. The array samples
-``tile_ready`` at a clock edge and reads in the next cycle at the earliest, and the tile can be read only from the
-cycle after its ready bit rises, which is no earlier than the cycle of the 64th write. A read takes one cycle to reach the macros, so with
-the early ready the array's first read of a tile reaches them in the cycle after the 64th write, and its last read,
-made together with the release, reaches them before the drain comes back to that tile. Each tile's macros then carry
-64 writes and 64 reads in every 128 cycles with no idle cycle, which is what one row per cycle needs.
+A row whose W stage cannot write holds R, E1 and E2 through their clock gates. Two things hold W: a write tile that
+the array has not yet released, and a read of the write tile in its macro cycle, which follows a read requested
+together with the release. Neither holds the 62nd to 64th rows of a tile. The tile was released before its first row
+was written, W takes the 63rd and 64th rows also when the tile is already marked ready, and no read of the tile
+reaches the macros while these rows are written. So the row in the realign output register is written exactly two
+cycles later once the 62nd row has reached W. The tile is marked ready when that row is its 64th, so ``tile_ready``
+rises in the cycle before the 64th write. The array samples ``tile_ready`` at a clock edge and reads in the next
+cycle at the earliest, and the tile can be read only from the cycle after its ready bit rises, the cycle of the 64th
+write. A read takes one cycle to reach the macros, so the array's first read of a tile reaches them in the cycle
+after the 64th write, and its last read, made together with the release, reaches them before the drain comes back to
+that tile. Each tile's macros then carry 64 writes and 64 reads in every 128 cycles with no idle cycle, which is what
+one row per cycle needs.
 
 The value queue depth ``VQ_DEPTH`` is the sizing parameter of the block (6 to 8 entries). It is set at the first
 synthesis to the value whose cell count is nearest the planned 48,000. Synthesis gave 24,709, 25,471 and 25,943

@@ -24,7 +24,6 @@ module wdu_tile_store (
   logic         write_fire;
   logic         write_tile_q;
   logic [5:0]   write_row_q;
-  logic         tile_full;
   logic         tile_early;
   logic [1:0]   tile_ready_q;
   logic [1:0]   tile_ready_last_q;
@@ -62,20 +61,19 @@ module wdu_tile_store (
   // write side
   // a read of the write tile in its macro cycle holds the write, which covers a
   // read requested together with the release of that tile. A tile made ready
-  // early still takes its last rows.
+  // early still takes its last two rows.
   assign row_ready = !reset
                   && (!tile_ready_q[write_tile_q] || write_row_q >= 6'd62)
                   && !(access_valid_q && access_tile_q == write_tile_q);
   assign write_fire = row_valid && row_ready;
-  assign tile_full = write_fire && write_row_q == 6'd63;
 
-  // the tile is made ready as soon as its last rows are certain: with the 62nd
-  // write when two rows are behind it, else with the 63rd when one is. An array
-  // that samples tile_ready then reads from the 64th write on, and its last read
-  // of a tile reaches the macros before the drain comes back to the tile.
-  assign tile_early = write_fire
-                   && (write_row_q == 6'd61 && next_rows_valid == 2'b11
-                    || write_row_q == 6'd62 && next_rows_valid[0]);
+  // nothing holds rows 62 to 64 of a tile, so the row in the realign register is
+  // written two cycles later. The tile is made ready when that row is its 64th,
+  // so the bit rises in the cycle before the 64th write. An array that samples
+  // tile_ready then reads from the 64th write on, and its last read of a tile
+  // reaches the macros before the drain comes back to the tile.
+  assign tile_early = next_rows_valid[1]
+                   && 7'(write_row_q) + 7'(row_valid) + 7'(next_rows_valid[0]) == 7'd63;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -104,7 +102,7 @@ module wdu_tile_store (
       tile_ready_last_q <= tile_ready_q;
       for (int t = 0; t < 2; t++) begin
         tile_ready_q[t] <= (tile_ready_q[t] && !release_valid[t])
-                        || ((tile_early || tile_full && !tile_ready_q[t]) && write_tile_q == t[0]);
+                        || (tile_early && write_tile_q == t[0]);
       end
     end
   end
