@@ -260,7 +260,9 @@ module wdu_tb;
   int unsigned ready_deadline = 0;
   int unsigned tile_event_cycle[$];
   int unsigned tile_event_both[$];
+  int unsigned tile_event_both_ready[$];
   int unsigned both_count = 0;
+  int unsigned both_ready_cycles = 0;
   int unsigned fills_ended = 0;
   bit          check_wait = 1'b0;
   int unsigned checked_at = 0;
@@ -402,6 +404,10 @@ module wdu_tb;
   task automatic sample_tiles(bit loose);
     response_t r;
     bit [15:0] read_errors_before;
+    bit [1:0]  readable;
+
+    // a tile is read and released only in a cycle in which its bit is 1 and was 1 in the cycle before
+    for (int t = 0; t < 2; t++) readable[t] = tile_ready[t] === 1'b1 && ready_prev[t];
 
     if ($isunknown(tile_ready) || $isunknown(tile_rd_valid)) begin
       if (!loose) fail($sformatf("tile port unknown: tile_ready %b tile_rd_valid %b", tile_ready, tile_rd_valid));
@@ -440,11 +446,14 @@ module wdu_tb;
         if (enable_hold_armed && enable_hold_from != 0 && cyc >= enable_hold_from + drain_latency)
           fail($sformatf("tile %0d became ready, so its fill started in cycle %0d or later, but presetn holds ENABLE at 0 from cycle %0d",
                          t, cyc - drain_latency, enable_hold_from));
-        if (int'(cyc) < released_at[t] + 64)
+        // the next fill's rows go in from the cycle after the release, and the
+        // bit rises with the 63rd at the earliest
+        if (int'(cyc) < released_at[t] + 63)
           fail($sformatf("tile %0d ready again %0d cycles after its release", t, int'(cyc) - released_at[t]));
         tiles_ready_count++;
         tile_event_cycle.push_back(cyc);
         tile_event_both.push_back(both_count);
+        tile_event_both_ready.push_back(both_ready_cycles);
       end
     end
     // new request
@@ -455,21 +464,24 @@ module wdu_tb;
       r.requested = cyc;
       r.optional = loose;
       read_errors_before = model.read_errors;
-      r.data = model.read(r.tile, r.row, tile_ready[r.tile] === 1'b1);
+      r.data = model.read(r.tile, r.row, readable[r.tile]);
       if (model.read_errors != read_errors_before) note_error(1);
       responses.push_back(r);
     end
 
-    if (tile_ready === 2'b11) both_count++;
+    // cycles in which the array holds both tiles; at a hand-over at full rate
+    // the next tile's bit is already 1 in the cycle of the old tile's release
+    if (tile_ready === 2'b11 && tile_release === 2'b00) both_count++;
+    if (tile_ready === 2'b11) both_ready_cycles++;
 
     release_prev = '0;
     for (int t = 0; t < 2; t++) begin
       if (tile_release[t] === 1'b1) begin
-        if (tile_ready[t] === 1'b1) begin
+        model.release_tile(t, readable[t]);
+        if (readable[t]) begin
           release_prev[t] = 1'b1;
           released_at[t] = cyc;
         end else begin
-          model.release_tile(t, 1'b0);
           note_error(2);
         end
       end
@@ -782,6 +794,7 @@ module wdu_tb;
     bit          en;
     bit [6:0]    addr;
     bit [1:0]    release_bits;
+    int          rise;
   } tile_op_t;
 
   reader_mode_t reader_mode = READER_EAGER;
@@ -798,6 +811,17 @@ module wdu_tb;
   bit [1:0]     reader_seen = '0;
   int unsigned  reader_idle_until = 0;
   tile_op_t     tile_ops[$];
+
+  // the array acts on tile_ready as sampled at the rising edge
+  bit [1:0]     ready_sampled = '0;
+
+  always @(posedge clk)
+    for (int t = 0; t < 2; t++) ready_sampled[t] <= (tile_ready[t] === 1'b1);
+
+  // the first cycle of tile_ready[t]: 1 now, 0 at the last rising edge
+  function automatic bit ready_rose(int t);
+    return tile_ready[t] === 1'b1 && !ready_sampled[t];
+  endfunction
 
   function automatic bit reader_idle();
     return reader_order.size() == 0 && reader_current < 0 && reader_held.size() == 0 && tile_ops.size() == 0;
@@ -839,7 +863,8 @@ module wdu_tb;
     end
 
     if (reader_mode == READER_MANUAL) begin
-      if (tile_ops.size() > 0 && cyc >= tile_ops[0].at) begin
+      // an op with rise set waits for the first cycle of that tile's bit (error tests only)
+      if (tile_ops.size() > 0 && cyc >= tile_ops[0].at && (tile_ops[0].rise < 0 || ready_rose(tile_ops[0].rise))) begin
         tile_op_t op;
         op = tile_ops.pop_front();
         tile_rd_en = op.en;
@@ -848,11 +873,11 @@ module wdu_tb;
       end
     end else if (!clk_in_reset) begin
       for (int t = 0; t < 2; t++) begin
-        if (tile_ready[t] === 1'b1 && !reader_seen[t]) begin
+        if (ready_sampled[t] && !reader_seen[t]) begin
           reader_seen[t] = 1'b1;
           reader_order.push_back(t);
         end
-        if (tile_ready[t] !== 1'b1) reader_seen[t] = 1'b0;
+        if (!ready_sampled[t]) reader_seen[t] = 1'b0;
       end
 
       if (reader_held.size() > 0 && reader_may_release(reader_hold_until[0])) begin
@@ -889,10 +914,11 @@ module wdu_tb;
           end
         end
       end else if (reader_noise_pct != 0 && $urandom_range(99) < reader_noise_pct) begin
-        // stray reads and releases of tiles that are not ready
+        // stray reads and releases of tiles not seen ready, which includes a
+        // tile's first ready cycle
         int t;
         t = $urandom_range(1);
-        if (tile_ready[t] === 1'b0 && !reader_seen[t]) begin
+        if (!ready_sampled[t] && !reader_seen[t]) begin
           if ($urandom_range(1)) begin
             tile_rd_en = 1'b1;
             tile_rd_addr = {t[0], 6'($urandom_range(63))};
@@ -904,12 +930,13 @@ module wdu_tb;
     end
   endtask
 
-  task automatic tile_op(int unsigned at, bit en, bit [6:0] addr, bit [1:0] release_bits);
+  task automatic tile_op(int unsigned at, bit en, bit [6:0] addr, bit [1:0] release_bits, int rise = -1);
     tile_op_t op;
     op.at = at;
     op.en = en;
     op.addr = addr;
     op.release_bits = release_bits;
+    op.rise = rise;
     tile_ops.push_back(op);
   endtask
 
@@ -1133,6 +1160,16 @@ module wdu_tb;
     endcase
   endfunction
 
+  // tiles first to last, each ready exactly 64 cycles after the one before
+  task automatic check_tile_intervals(int unsigned first, int unsigned last, string what);
+    for (int unsigned i = first + 1; i <= last && i < tile_event_cycle.size(); i++)
+      if (tile_event_cycle[i] - tile_event_cycle[i - 1] != 64)
+        fail($sformatf("%s: tile %0d ready %0d cycles after the one before, 64 expected",
+                       what, i - first, tile_event_cycle[i] - tile_event_cycle[i - 1]));
+    if (tile_event_cycle.size() <= last)
+      fail($sformatf("%s: %0d tiles ready, %0d expected", what, tile_event_cycle.size() - first, last - first + 1));
+  endtask
+
   // rate between the first and last tile-ready events since index first
   function automatic real tile_rate(int unsigned first, int unsigned last);
     int unsigned span = tile_event_cycle[last] - tile_event_cycle[first] -
@@ -1200,10 +1237,14 @@ module wdu_tb;
       end
     join
     if (tiles_ready_count != 16) fail($sformatf("%0d tiles from four 256-row fills", tiles_ready_count));
+    // both fills wait in their buffers and the array samples tile_ready, so
+    // tiles 0 to 7 come at one row per cycle
+    check_tile_intervals(0, 7, "workload at 50% density");
     if (tile_event_cycle.size() >= 8) begin
       span = tile_event_cycle[7] - tile_event_cycle[0] - (tile_event_both[7] - tile_event_both[0]);
-      note($sformatf("t0 %0d t7 %0d both-ready cycles %0d", tile_event_cycle[0], tile_event_cycle[7],
-                     tile_event_both[7] - tile_event_both[0]));
+      note($sformatf("t0 %0d t7 %0d both-ready cycles %0d (both bits at 1 in %0d)", tile_event_cycle[0],
+                     tile_event_cycle[7], tile_event_both[7] - tile_event_both[0],
+                     tile_event_both_ready[7] - tile_event_both_ready[0]));
       $display("FIGURE rows_per_kcycle %0.1f", 1000.0 * 448.0 / span);
     end
     check_regs();
@@ -1233,13 +1274,9 @@ module wdu_tb;
       if (rate < 0.98 * expected || rate > 1.02 * expected)
         fail($sformatf("%0d%% density: %0.1f rows per kilocycle, %0.1f expected", d, rate, expected));
 
-      // up to 50% the reader takes each tile whole from its first ready cycle,
-      // so every tile must follow the one before by exactly 64 cycles
-      if (per_row <= 32)
-        for (int i = first + 1; i < first + tiles; i++)
-          if (tile_event_cycle[i] - tile_event_cycle[i - 1] != 64)
-            fail($sformatf("%0d%% density: tile %0d of %0d ready %0d cycles after the one before, 64 expected",
-                           d, i - first, tiles, tile_event_cycle[i] - tile_event_cycle[i - 1]));
+      // up to 50% the array reads each tile whole from the cycle after it has
+      // sampled its bit at 1, so every tile must follow the one before by exactly 64 cycles
+      if (per_row <= 32) check_tile_intervals(first, first + tiles - 1, $sformatf("%0d%% density", d));
       wait_drained();
       set_enable(1'b0);
     end
@@ -1558,9 +1595,10 @@ module wdu_tb;
     wait_cycles(6);
   endtask
 
+  // returns once tile t can be read: its bit is 1 and was 1 at the last rising edge
   task automatic wait_tile_ready(int t, int unsigned limit = 5000);
     int unsigned start = cyc;
-    while (tile_ready[t] !== 1'b1) begin
+    while (!(tile_ready[t] === 1'b1 && ready_sampled[t])) begin
       @(negedge clk);
       if (cyc - start > limit) begin
         fail($sformatf("tile %0d never became ready", t));
@@ -1628,6 +1666,68 @@ module wdu_tb;
       tile_op(0, 1'b1, other | 7'($urandom_range(63)), 2'b00);
       wait_ops_done();
       if (model.pending.size() != 0 || tile_ready !== 2'b00) fail("tiles left after the round");
+      check_regs();
+    end
+
+    first_ready_cycles();
+  endtask
+
+  // in a tile's first ready cycle a read returns zeros with tile_rd_valid and
+  // counts in READ_ERRORS, and a release is ignored and counts in RELEASE_ERRORS;
+  // in the second a read returns the row and a release frees the tile. The
+  // ops of the first cycle act on the current tile_ready, as no array can.
+  task automatic first_ready_cycles();
+    for (int k = 0; k < 3; k++) begin
+      int t = model.stream_rows / 64 % 2;
+      bit read_first = (k != 1);
+      bit release_first = (k != 0);
+      bit [5:0] x = 6'($urandom_range(63));
+      // the last rows, at full rate written in the first and second ready cycles
+      bit [5:0] y = (k == 2) ? 6'd62 : 6'd63;
+      bit [15:0] read_errors = model.read_errors;
+      bit [15:0] release_errors = model.release_errors;
+      // up to 50% density the bit rises with the 63rd write, above it later
+      int unsigned per_row = (k == 1) ? $urandom_range(64, 33) : $urandom_range(32, 1);
+      int unsigned start;
+      row_t row;
+
+      tile_op(0, read_first, {t[0], x}, release_first ? 2'(1 << t) : 2'b00, t);
+      tile_op(0, 1'b1, {t[0], y}, 2'(1 << t));
+      send(fill_uniform(64, per_row, random_order()));
+      start = cyc;
+      while (!ready_rose(t)) begin
+        @(negedge clk);
+        if (cyc - start > 5000) begin
+          fail($sformatf("tile %0d never became ready", t));
+          return;
+        end
+      end
+      note($sformatf("tile %0d ready, %0d bytes a row: first ready cycle read %b release %b, second read and release",
+                     t, per_row, read_first, release_first));
+
+      // second ready cycle, then the one after
+      @(negedge clk);
+      if (tile_ready[t] !== 1'b1) fail($sformatf("tile_ready[%0d] fell after a release in its first ready cycle", t));
+      @(negedge clk);
+      if (tile_ready[t] !== 1'b0) fail($sformatf("tile_ready[%0d] still 1 after a release in its second ready cycle", t));
+
+      // the responses, three cycles after each request
+      @(negedge clk);
+      if (read_first && (tile_rd_valid !== 1'b1 || tile_rd_data !== '0))
+        fail($sformatf("read of tile %0d row %0d in its first ready cycle: tile_rd_valid %b, %0d bytes not zero",
+                       t, x, tile_rd_valid, count_byte_diffs(tile_rd_data, '0)));
+      @(negedge clk);
+      row = model.tile[t][y];
+      if (row == '0) fail($sformatf("tile %0d row %0d is all zeros, so its read proves nothing", t, y));
+      if (tile_rd_valid !== 1'b1 || tile_rd_data !== row)
+        fail($sformatf("read of tile %0d row %0d in its second ready cycle: tile_rd_valid %b, %0d bytes wrong",
+                       t, y, tile_rd_valid, count_byte_diffs(tile_rd_data, row)));
+
+      wait_ops_done();
+      if (model.read_errors != read_errors + read_first || model.release_errors != release_errors + release_first)
+        fail($sformatf("the model counted %0d read and %0d release errors, expected %0d and %0d",
+                       model.read_errors - read_errors, model.release_errors - release_errors, read_first, release_first));
+      // READ_ERRORS, RELEASE_ERRORS and the STATUS bits against those counts
       check_regs();
     end
   endtask
