@@ -2017,7 +2017,8 @@ module wdu_tb;
           while (model.read_errors == errors_before) @(negedge clk);
           reader_noise_pct = 0;
           if (round == 0) begin
-            while (prst_low_edges < reset_cycles) @(negedge pclk);
+            // released on a pclk falling edge even when the error came late
+            do @(negedge pclk); while (prst_low_edges < reset_cycles);
           end else begin
             repeat (4) @(negedge pclk);
           end
