@@ -314,6 +314,10 @@ module wdu_macro_clock_tb;
   task automatic sample_tiles(bit loose);
     response_t r;
     int unsigned errors_before;
+    bit [1:0]    readable;
+
+    // a tile is read and released only in a cycle in which its bit is 1 and was 1 in the cycle before
+    for (int t = 0; t < 2; t++) readable[t] = tile_ready[t] === 1'b1 && ready_prev[t];
 
     if (!loose && ($isunknown(tile_ready) || $isunknown(tile_rd_valid)))
       fail($sformatf("tile port unknown: tile_ready %b tile_rd_valid %b", tile_ready, tile_rd_valid));
@@ -354,7 +358,7 @@ module wdu_macro_clock_tb;
       r.due = cyc + 3;
       r.optional = loose;
       errors_before = model.read_errors;
-      r.data = model.read(r.tile, r.row, tile_ready[r.tile] === 1'b1);
+      r.data = model.read(r.tile, r.row, readable[r.tile]);
       if (model.read_errors != errors_before) err_event(1);
       else ready_reads[r.tile]++;
       responses.push_back(r);
@@ -363,12 +367,9 @@ module wdu_macro_clock_tb;
     release_prev = '0;
     for (int t = 0; t < 2; t++) begin
       if (tile_release[t] === 1'b1) begin
-        if (tile_ready[t] === 1'b1) begin
-          release_prev[t] = 1'b1;
-        end else begin
-          model.release_tile(t, 1'b0);
-          err_event(2);
-        end
+        model.release_tile(t, readable[t]);
+        if (readable[t]) release_prev[t] = 1'b1;
+        else err_event(2);
       end
     end
     ready_prev = tile_ready;
@@ -641,6 +642,7 @@ module wdu_macro_clock_tb;
     bit [6:0]    addr;
     bit [1:0]    release_bits;
     int unsigned gap;
+    int          rise;
   } tile_op_t;
 
   tile_op_t     tile_ops[$];
@@ -652,6 +654,17 @@ module wdu_macro_clock_tb;
   int           auto_rows[$];
   bit [1:0]     auto_seen = '0;
   bit           reader_stop = 1'b0;
+
+  // the reader acts on tile_ready as sampled at the rising edge
+  bit [1:0]     ready_sampled = '0;
+
+  always @(posedge clk)
+    for (int t = 0; t < 2; t++) ready_sampled[t] <= (tile_ready[t] === 1'b1);
+
+  // the first cycle of tile_ready[t]: 1 now, 0 at the last rising edge
+  function automatic bit ready_rose(int t);
+    return tile_ready[t] === 1'b1 && !ready_sampled[t];
+  endfunction
 
   always @(negedge clk) begin
     tile_rd_en = 1'b0;
@@ -670,19 +683,22 @@ module wdu_macro_clock_tb;
     if (tile_op_wait > 0) begin
       tile_op_wait--;
     end else if (tile_ops.size() > 0) begin
-      tile_op_t op;
-      op = tile_ops.pop_front();
-      tile_rd_en = op.en;
-      if (op.en) tile_rd_addr = op.addr;
-      tile_release = op.release_bits;
-      tile_op_wait = op.gap;
+      // an op with rise set waits for the first cycle of that tile's bit (error checks only)
+      if (tile_ops[0].rise < 0 || ready_rose(tile_ops[0].rise)) begin
+        tile_op_t op;
+        op = tile_ops.pop_front();
+        tile_rd_en = op.en;
+        if (op.en) tile_rd_addr = op.addr;
+        tile_release = op.release_bits;
+        tile_op_wait = op.gap;
+      end
     end else if (auto_reader && !clk_in_reset) begin
       for (int t = 0; t < 2; t++) begin
-        if (tile_ready[t] === 1'b1 && !auto_seen[t]) begin
+        if (ready_sampled[t] && !auto_seen[t]) begin
           auto_seen[t] = 1'b1;
           auto_order.push_back(t);
         end
-        if (tile_ready[t] !== 1'b1) auto_seen[t] = 1'b0;
+        if (!ready_sampled[t]) auto_seen[t] = 1'b0;
       end
       if (auto_current < 0 && auto_order.size() > 0) begin
         auto_current = auto_order.pop_front();
@@ -704,12 +720,14 @@ module wdu_macro_clock_tb;
     end
   end
 
-  task automatic tile_op(bit en, bit [6:0] addr, bit [1:0] release_bits = 2'b00, int unsigned gap = 0);
+  task automatic tile_op(bit en, bit [6:0] addr, bit [1:0] release_bits = 2'b00, int unsigned gap = 0,
+                         int rise = -1);
     tile_op_t op;
     op.en = en;
     op.addr = addr;
     op.release_bits = release_bits;
     op.gap = gap;
+    op.rise = rise;
     tile_ops.push_back(op);
   endtask
 
@@ -985,10 +1003,36 @@ module wdu_macro_clock_tb;
     // both buffers full, drain stopped, no DMA
     idle_gap(1500, "both buffers full with ENABLE clear", 2'b11, 1'b1);
 
-    // both fills drain into the two tiles, which are held without reads
-    set_enable(1'b1);
-    wait_tiles(2);
-    wait_cycles(40);
+    // both fills drain into the two tiles, which are then held. In each tile's first ready cycle a read and a
+    // release, both errors that reach no macro; in its second a read, which reaches the tile's two macros once
+    begin
+      int unsigned read_errors = model.read_errors;
+      int unsigned release_errors = model.release_errors;
+      for (int k = 0; k < 2; k++) begin
+        tile_op(1'b1, {k[0], 6'($urandom_range(63))}, 2'(1 << k), 0, k);
+        tile_op(1'b1, {k[0], 6'($urandom_range(63))});
+      end
+      mid_low();
+      s0 = snap();
+      set_enable(1'b1);
+      wait_tiles(2);
+      wait_ops_done();
+      wait_cycles(40);
+      mid_low();
+      s1 = snap();
+      if (tile_ready !== 2'b11) fail($sformatf("tile_ready %b after releases in the first ready cycles, 11 expected", tile_ready));
+      if (model.read_errors - read_errors != 2 || model.release_errors - release_errors != 2)
+        fail($sformatf("%0d read and %0d release errors in the first ready cycles, 2 and 2 expected",
+                       model.read_errors - read_errors, model.release_errors - release_errors));
+      for (int m = 6; m < NMACROS; m++) begin
+        int tt = (m - 6) / 2;
+        int unsigned reads = s1.ready_reads[tt] - s0.ready_reads[tt];
+        if (reads != 1 || s1.writes[m] - s0.writes[m] != 64 ||
+            s1.accesses[m] - s0.accesses[m] != s1.writes[m] - s0.writes[m] + reads)
+          fail($sformatf("first and second ready cycles of tile %0d: %s accessed %0d times (%0d writes), %0d reads of a readable tile, 64 writes and 1 read expected",
+                         tt, MACRO_NAMES[m], s1.accesses[m] - s0.accesses[m], s1.writes[m] - s0.writes[m], reads));
+      end
+    end
     idle_gap(1500, "both tiles held, nothing waiting", 2'b00, 1'b0);
 
     // fill C waits in buffer 0 with ENABLE clear while both tiles are held
