@@ -1280,7 +1280,110 @@ module wdu_tb;
       wait_drained();
       set_enable(1'b0);
     end
+    dense_tile_ends();
     check_regs();
+  endtask
+
+  // a run of rows above 32 bytes, with after other rows behind it at the end of the tile
+  typedef struct {
+    int unsigned run;
+    int unsigned bytes;
+    int unsigned after;
+  } dense_end_t;
+
+  function automatic string dense_end_text(dense_end_t shape);
+    int unsigned last = 63 - shape.after;
+    if (shape.run == 1) return $sformatf("row %0d of %0d bytes", last, shape.bytes);
+    return $sformatf("rows %0d to %0d of %0d bytes", last - shape.run + 1, last, shape.bytes);
+  endfunction
+
+  // rows other than the run have 16 bytes, or up to 32 at random
+  function automatic void add_tile(wdu_fill f, bit dense, dense_end_t shape, bit sparse_random);
+    int unsigned run_end = 64 - shape.after;
+    for (int r = 0; r < 64; r++) begin
+      if (dense && r >= run_end - shape.run && r < run_end) f.add_random_row(shape.bytes);
+      else f.add_random_row(sparse_random ? $urandom_range(32) : 16);
+    end
+  endfunction
+
+  // a tile with rows above 32 bytes comes late, and the tile after it may
+  // wait for value words, so neither interval is checked. From then on rows
+  // go in at one per cycle, and the array releases the dense tile before the
+  // drain comes back to it, so every interval between two tiles without such
+  // rows must be 64 cycles.
+  task automatic dense_tile_ends();
+    dense_end_t shapes[$];
+    int unsigned checked = 0;
+    int unsigned checked_after_dense = 0;
+
+    for (int run = 0; run < 3; run++)
+      for (int bytes = 48; bytes <= 64; bytes += 16)
+        for (int after = 0; after < 3; after++) begin
+          dense_end_t shape;
+          shape.run = (run == 0) ? 1 : (run == 1) ? 2 : 16;
+          shape.bytes = bytes;
+          shape.after = after;
+          shapes.push_back(shape);
+        end
+
+    // each shape is the first dense end in one round of each layout and the
+    // second in two others; a space separates the two fills
+    for (int round = 0; round < 2 * shapes.size(); round++) begin
+      string layout = (round % 2 == 0) ? "DSSD SSSS" : "SDS SSDS";
+      dense_end_t shape[2];
+      bit sparse_random = (round + round / 2) % 2;
+      string other = "16";
+      bit dense[$];
+      string text[$];
+      int unsigned first = tiles_ready_count;
+      int unsigned dense_count = 0;
+      wdu_fill f = new();
+
+      if (sparse_random) other = "up to 32";
+      shape[0] = shapes[round / 2];
+      shape[1] = shapes[(round / 2 + shapes.size() / 2) % shapes.size()];
+      for (int i = 0; i <= layout.len(); i++) begin
+        if (i == layout.len() || layout[i] == " ") begin
+          f.build(random_order());
+          send(f);
+          f = new();
+        end else begin
+          bit is_dense = (layout[i] == "D");
+          add_tile(f, is_dense, shape[dense_count], sparse_random);
+          dense.push_back(is_dense);
+          text.push_back(is_dense ? dense_end_text(shape[dense_count]) : "");
+          if (is_dense) dense_count++;
+        end
+      end
+
+      // both fills in their buffers before the drain starts
+      wait_good(model.good_fills + 2);
+      if (tiles_ready_count != first) fail("drain started with ENABLE clear");
+      set_enable(1'b1, 1'b0);
+      wait_tiles(first + dense.size());
+      if (tile_event_cycle.size() < first + dense.size()) return;
+
+      for (int j = 1; j < dense.size(); j++) begin
+        int unsigned interval = tile_event_cycle[first + j] - tile_event_cycle[first + j - 1];
+        if (dense[j - 1] || dense[j]) continue;
+        checked++;
+        if (j >= 2 && dense[j - 2]) checked_after_dense++;
+        if (interval != 64) begin
+          string cause = "no dense tile before it in the round";
+          for (int k = j - 2; k >= 0; k--)
+            if (dense[k]) begin
+              cause = $sformatf("tile %0d has %s", k, text[k]);
+              break;
+            end
+          fail($sformatf("dense tile ends, round %0d (%s, other rows %s bytes): tile %0d ready %0d cycles after tile %0d, 64 expected; %s",
+                         round, layout, other, j, interval, j - 1, cause));
+        end
+      end
+      wait_drained();
+      set_enable(1'b0);
+    end
+    note($sformatf("dense tile ends: %0d intervals checked, %0d of them the first after a dense tile's hand-over",
+                   checked, checked_after_dense));
   endtask
 
   // 64 rows whose last row ends at byte pointer end_ptr
