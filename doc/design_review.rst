@@ -354,3 +354,66 @@ that waits for the value stream showed no fault.
      - minor
      - The interface names the cycle after a buffer is freed.
      - Interface, Buffers and dma_ready
+
+Release 1.8
+-----------
+
+The tile store change of release 1.8 (specification, Pipeline, and interface, Tile read port) was reviewed once after
+it was written, from the requirements, the interface and the change, by working cases through the RTL cycle by cycle
+in a unit simulation of the expansion unit and the tile store with an array that samples ``tile_ready``, and in a
+scratch copy of the testbench. At full rate every tile came 64 cycles after the one before over 312 tiles, and no read
+met a write. Bubbles at the last rows of a tile, reads and releases in each cycle around a tile's rise and release,
+``clk`` resets started in each cycle of a tile (1,812 runs), scan shift in traffic, 75% and 100% density and A1's RTL
+patch showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-4
+     - The testbench's array read from the first ready cycle and its model judged a read by the bit in the request
+       cycle, so the workload, density and tileport runs failed on the changed RTL. Its bound from a release to the
+       next rise of the tile was 64 cycles, and the RTL now gives 63.
+     - moderate
+     - The testbench's array samples ``tile_ready``, reads and releases are judged by the bit in the cycle and the
+       cycle before, and the bound is 63 cycles as the interface states.
+     - Every run of the testbench
+   * - RV-5
+     - With a sampling array both ``tile_ready`` bits are 1 for one cycle at each hand-over. Counted in H, these
+       cycles give 1013.6 rows per kilocycle for tiles 64 cycles apart, and the same figure for tiles 65 cycles
+       apart, so the rate goal could no longer catch the loss.
+     - moderate
+     - H counts only cycles in which both bits are 1 and neither tile is released, that is cycles in which the
+       array holds both tiles. The workload run also checks that tiles 0 to 7 come exactly 64 cycles apart.
+     - Workload run of the testbench
+   * - RV-6
+     - ``tile_ready`` rose early only when the 62nd to 64th writes came in consecutive cycles. After a gap before the
+       63rd or 64th row it rose after the 64th write, and a sampling array then held the drain 1 or 2 cycles at the
+       next hand-over (66 cycles between tiles after a tile whose last rows were 64 bytes long).
+     - moderate
+     - Nothing holds the last three rows of a tile, so the tile is made ready when its 64th row is in the realign
+       output register, and ``tile_ready`` always rises in the cycle before the 64th write.
+     - Density run of the testbench (tiles exactly 64 cycles apart up to 50% density)
+   * - RV-7
+     - The port table said that ``tile_ready`` means 64 complete rows, but at full rate the bit rises with 62 rows
+       written.
+     - minor
+     - The port table says when the tile can be read and released.
+     - Interface, Ports
+   * - RV-8
+     - The interface did not give the shortest time from a release to the next rise of the tile, which the testbench
+       checks.
+     - minor
+     - The interface gives it: 63 cycles, or 64 with a read in the release cycle.
+     - Interface, Tile read port; testbench bound
+   * - RV-9
+     - The specification named only the array's hold of the write tile as a hold of W, but a read of the write tile
+       in its macro cycle also holds it.
+     - minor
+     - The specification names both holds and why neither reaches the last three rows of a tile.
+     - Specification, Pipeline
