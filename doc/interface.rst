@@ -77,7 +77,7 @@ of a bus occupies bits ``8i+7`` down to ``8i``.
    * - ``tile_ready[1:0]``
      - out
      - clk
-     - Tile ``t`` is ready, and can be read and released from the cycle after the bit rises
+     - Tile ``t`` can be read and released
    * - ``tile_release[1:0]``
      - in
      - clk
@@ -208,29 +208,26 @@ cycle a tile becomes ready every 64 cycles. The port budgets allow no faster rea
 Tile read port
 --------------
 
-``tile_ready[t]`` rises in the cycle before the 64th row of tile ``t`` is written, which at full rate is the cycle
-of the 63rd row's write. From a release of the tile to the next rise of its bit there are therefore at least 63
-cycles, or 64 when a read of the tile is requested in the cycle of the release.
-
-The tile can be read and released from the cycle after ``tile_ready[t]`` rises, that is in every cycle in which
-``tile_ready[t]`` is 1 and was 1 in the cycle before. The 64th row is written in the first of these cycles, and a
-read made then reaches the memory in the next. ``tile_ready[t]`` stays 1 until the array releases the tile by a cycle
-with ``tile_release[t]`` at 1, and is 0 from the cycle after the release. Rows of the next fill are then written into
-that tile. A release in any other cycle, in which ``tile_ready[t]`` is 0 or rose, is ignored, increments
-``RELEASE_ERRORS`` and sets ``STATUS.RELEASE_ERR``.
+``tile_ready[t]`` rises one cycle before the 64th row of tile ``t`` can be written, which at full rate is the cycle
+of the 63rd row's write. It stays 1 until the array releases the tile by a cycle with ``tile_release[t]`` at 1, and
+is 0 from the cycle after the release. Rows of the next fill are then written into that tile. From a release to the
+next rise of the same bit there are at least 63 cycles, or 64 when a read of the tile is requested in the cycle of
+the release. A release of a tile whose ``tile_ready`` bit is 0 is ignored, increments ``RELEASE_ERRORS`` and sets
+``STATUS.RELEASE_ERR``.
 
 A read is requested by a cycle with ``tile_rd_en`` at 1 and the tile and row on ``tile_rd_addr``. For a request in
 cycle ``n``, ``tile_rd_valid`` is 1 in cycle ``n + 3`` with the row on ``tile_rd_data``. A request can be made in
 every cycle, and responses come in request order. ``tile_rd_valid`` is 0 in every cycle without a response, and
 ``tile_rd_data`` is then 0.
 
-Whether a read is allowed depends on ``tile_ready`` in the cycle of the request and the cycle before:
+Whether a read is allowed depends on ``tile_ready`` in the cycle of the request:
 
-* ``tile_ready[t]`` is 1 in both: the row is returned. This includes a read in the same cycle as the release of the
-  tile, which is served from the tile before any row of the next fill is written.
-* otherwise, that is when ``tile_ready[t]`` is 0 or rises in the cycle of the request: the response is a row of
-  zeros, with ``tile_rd_valid`` at 1, ``READ_ERRORS`` is incremented and ``STATUS.READ_ERR`` is set. The request
-  never reaches the tile's memory.
+* ``tile_ready[t]`` is 1: the row is returned. This includes a read in the same cycle as the release of the tile,
+  which is served from the tile before any row of the next fill is written, and a read in the first cycle of
+  ``tile_ready[t]``. Such a read holds the 64th row's write until a cycle in which no read of the tile reaches the
+  memory, so an array that reads the tile in every cycle from its first ready cycle slows the drain.
+* ``tile_ready[t]`` is 0: the response is a row of zeros, with ``tile_rd_valid`` at 1, ``READ_ERRORS`` is
+  incremented and ``STATUS.READ_ERR`` is set. The request never reaches the tile's memory.
 
 A release and a read request of the other tile in one cycle are independent. Both bits of ``tile_release`` may be
 set in one cycle.
@@ -321,11 +318,11 @@ Bits that the tables do not name read 0.
    * - 1
      - ``READ_ERR``
      - W1C
-     - A tile was read outside the cycles in which it can be read
+     - A tile that was not ready was read
    * - 2
      - ``RELEASE_ERR``
      - W1C
-     - A tile was released outside the cycles in which it can be released
+     - A tile that was not ready was released
    * - 5:4
      - ``BUFFER_FULL``
      - RO

@@ -119,17 +119,20 @@ use, so without this start the queue would hold only the two or three words that
 gives it, and a run of rows above 32 bytes would stall R.
 
 A row whose W stage cannot write holds R, E1 and E2 through their clock gates. Two things hold W: a write tile that
-the array has not yet released, and a read of the write tile in its macro cycle, which follows a read requested
-together with the release. Neither holds the 62nd to 64th rows of a tile. The tile was released before its first row
-was written, W takes the 63rd and 64th rows also when the tile is already marked ready, and no read of the tile
-reaches the macros while these rows are written. So the row in the realign output register is written exactly two
+the array has not yet released, and a read of the write tile in its macro cycle. Neither holds the 62nd to 64th rows
+of a tile before the tile is marked ready, so the row in the realign output register can be written exactly two
 cycles later once the 62nd row has reached W. The tile is marked ready when that row is its 64th, so ``tile_ready``
-rises in the cycle before the 64th write. The array samples ``tile_ready`` at a clock edge and reads in the next
-cycle at the earliest, and the tile can be read only from the cycle after its ready bit rises, the cycle of the 64th
-write. A read takes one cycle to reach the macros, so the array's first read of a tile reaches them in the cycle
-after the 64th write, and its last read, made together with the release, reaches them before the drain comes back to
-that tile. Each tile's macros then carry 64 writes and 64 reads in every 128 cycles with no idle cycle, which is what
-one row per cycle needs.
+rises one cycle before the 64th write. The array samples ``tile_ready`` at a clock edge and reads in the next cycle
+at the earliest, the cycle of the 64th write. A read takes one cycle to reach the macros, so the array's first read
+of a tile reaches them in the cycle after the 64th write, and its last read, made together with the release, reaches
+them before the drain comes back to that tile. Each tile's macros then carry 64 writes and 64 reads in every 128
+cycles with no idle cycle, which is what one row per cycle needs.
+
+A read made in the first ready cycle, which the port budgets do not allow an array to make from ``tile_ready``, is
+still served. It reaches the macros together with the 64th row, and the row waits in W until a cycle in which no read
+of the tile reaches the macros. A read of the 64th row while it waits is answered from W (``forward_q``), which holds
+the row until that response has been taken. A read requested together with the release of a tile likewise holds the
+first write of the next fill into that tile for one cycle.
 
 The value queue depth ``VQ_DEPTH`` is the sizing parameter of the block (6 to 8 entries). It is set at the first
 synthesis to the value whose cell count is nearest the planned 48,000. Synthesis gave 24,709, 25,471 and 25,943
@@ -179,10 +182,10 @@ derate and every figure that rests on them is an estimate. The project models ea
 model, because the kit ships only an empty model of the 64x256 macro and its other models OR their writes.
 
 A buffer is written only while it is being filled and read only while it drains. A tile's macros are written only
-while the tile is being filled. A read of a tile that is not ready, or that is made in the cycle in which the
-tile's ready bit rises, never reaches its macros. A read requested in the cycle in which its tile is released
-reaches the macro in the next cycle, and the write side waits one cycle for it before it writes the first row of the
-next fill. No macro therefore sees a read and a write in one cycle.
+while the tile is being filled. A read of a tile that is not ready never reaches its macros. A read that reaches a
+tile's macros holds any write into that tile in the same cycle, so no macro sees a read and a write in one cycle.
+This delays the first row of the next fill after a read requested with the release, and the 64th row after a read
+made in the first ready cycle.
 
 Macro clock gating
 ~~~~~~~~~~~~~~~~~~

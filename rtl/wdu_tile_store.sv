@@ -26,8 +26,6 @@ module wdu_tile_store (
   logic [5:0]   write_row_q;
   logic         tile_early;
   logic [1:0]   tile_ready_q;
-  logic [1:0]   tile_ready_last_q;
-  logic [1:0]   tile_readable;
   logic [1:0]   release_valid;
   logic [1:0]   release_error;
 
@@ -41,6 +39,8 @@ module wdu_tile_store (
   logic         response_valid_q;
   logic         response_allowed_q;
   logic         response_tile_q;
+  logic         forward;
+  logic         forward_q;
 
   logic [1:0]   read_select;
   logic [1:0]   write_select;
@@ -67,11 +67,11 @@ module wdu_tile_store (
                   && !(access_valid_q && access_tile_q == write_tile_q);
   assign write_fire = row_valid && row_ready;
 
-  // nothing holds rows 62 to 64 of a tile, so the row in the realign register is
-  // written two cycles later. The tile is made ready when that row is its 64th,
-  // so the bit rises in the cycle before the 64th write. An array that samples
-  // tile_ready then reads from the 64th write on, and its last read of a tile
-  // reaches the macros before the drain comes back to the tile.
+  // nothing holds rows 62 to 64 of a tile before it is ready, so the row in the
+  // realign register is written two cycles later. The tile is made ready when
+  // that row is its 64th, so the bit rises in the cycle before the 64th write.
+  // An array that samples tile_ready then reads from the 64th write on, and its
+  // last read of a tile reaches the macros before the drain comes back to it.
   assign tile_early = next_rows_valid[1]
                    && 7'(write_row_q) + 7'(row_valid) + 7'(next_rows_valid[0]) == 7'd63;
 
@@ -88,18 +88,13 @@ module wdu_tile_store (
   end
 
   // tile states, the ready flops are the port registers
-  // a tile is read and released from the cycle after its ready bit rises,
-  // since the macros may still take its last row in the first ready cycle
-  assign tile_readable = tile_ready_q & tile_ready_last_q;
-  assign release_valid = reset ? 2'b00 : tile_release & tile_readable;
-  assign release_error = reset ? 2'b00 : tile_release & ~tile_readable;
+  assign release_valid = reset ? 2'b00 : tile_release & tile_ready_q;
+  assign release_error = reset ? 2'b00 : tile_release & ~tile_ready_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       tile_ready_q <= 2'b00;
-      tile_ready_last_q <= 2'b00;
     end else begin
-      tile_ready_last_q <= tile_ready_q;
       for (int t = 0; t < 2; t++) begin
         tile_ready_q[t] <= (tile_ready_q[t] && !release_valid[t])
                         || (tile_early && write_tile_q == t[0]);
@@ -109,10 +104,16 @@ module wdu_tile_store (
 
   assign tile_ready = tile_ready_q & {2{!reset}};
 
-  // read request
+  // read request, judged by the ready flop in the request cycle
   assign request_tile = tile_rd_addr[6];
-  assign request_allowed = tile_rd_en && !reset && tile_readable[request_tile];
-  assign request_error = tile_rd_en && !reset && !tile_readable[request_tile];
+  assign request_allowed = tile_rd_en && !reset && tile_ready_q[request_tile];
+  assign request_error = tile_rd_en && !reset && !tile_ready_q[request_tile];
+
+  // a read made in the tile's first ready cycle reaches the macros together with
+  // the 64th row, which then waits in W. A read of that row while it waits is
+  // answered from W, which holds it until the response has been taken.
+  assign forward = access_valid_q && access_tile_q == write_tile_q && access_row_q == 6'd63
+                && row_valid && write_row_q == 6'd63;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -120,11 +121,13 @@ module wdu_tile_store (
       access_error_q <= 1'b0;
       response_valid_q <= 1'b0;
       response_allowed_q <= 1'b0;
+      forward_q <= 1'b0;
     end else begin
       access_valid_q <= request_allowed;
       access_error_q <= request_error;
       response_valid_q <= access_valid_q || access_error_q;
       response_allowed_q <= access_valid_q;
+      forward_q <= forward;
     end
   end
 
@@ -188,6 +191,8 @@ module wdu_tile_store (
   always_comb begin
     if (!response_allowed_q || reset) begin
       response_data = 512'd0;
+    end else if (forward_q) begin
+      response_data = row_data;
     end else if (response_tile_q) begin
       response_data = {read_data_hi[1], read_data_lo[1]};
     end else begin
