@@ -343,11 +343,10 @@ that waits for the value stream showed no fault.
        comes back to the tile, so tiles come every 65 cycles (984.6 rows per kilocycle). The port budgets leave no
        time for an array that answers ``tile_ready`` in the same cycle.
      - moderate
-     - Mended in release 1.8. The tile is made ready with its 62nd write when its last two rows are in the
-       pipeline, and it is read and released from the cycle after its ready bit rises, so an array that samples
+     - Mended in release 1.8. The tile is made ready one cycle before its 64th write, so an array that samples
        ``tile_ready`` gets a tile every 64 cycles.
      - Workload and density runs of the testbench, whose array samples ``tile_ready`` (every tile 64 cycles after
-       the one before); tileport run (a read and a release in the first ready cycle)
+       the one before)
    * - RV-3
      - ``dma_ready`` is registered, so it stays 0 in the cycle after the next fill's buffer is freed, which the list
        of cases in which it is 0 did not name.
@@ -358,13 +357,16 @@ that waits for the value stream showed no fault.
 Release 1.8
 -----------
 
-The tile store change of release 1.8 (specification, Pipeline, and interface, Tile read port) was reviewed once after
-it was written, from the requirements, the interface and the change, by working cases through the RTL cycle by cycle
-in a unit simulation of the expansion unit and the tile store with an array that samples ``tile_ready``, and in a
-scratch copy of the testbench. At full rate every tile came 64 cycles after the one before over 312 tiles, and no read
-met a write. Bubbles at the last rows of a tile, reads and releases in each cycle around a tile's rise and release,
-``clk`` resets started in each cycle of a tile (1,812 runs), scan shift in traffic, 75% and 100% density and A1's RTL
-patch showed no fault.
+The tile store change of release 1.8 (specification, Pipeline, and interface, Tile read port) was reviewed twice
+after it was written, from the requirements, the interface and the change, by working cases through the RTL cycle by
+cycle in unit simulations of the expansion unit and the tile store and in scratch copies of the testbench. The first
+review found RV-4 to RV-9 in the change as first written (``4849571``), which made a read or a release in the first
+ready cycle a protocol error. The locked four-state bench reads in that cycle, so ``ccd703e`` serves such a read
+again, holding the 64th row in W and answering a read of it from W, and the second review found RV-10 to RV-12. At
+full rate with an array that samples ``tile_ready`` every tile came 64 cycles after the one before (780 intervals),
+and no read met a write. Gaps in the last rows of a tile, reads and releases in each cycle around a tile's rise and
+release, every order of reads from the first ready cycle (390 forwarded responses), ``clk`` resets started in each
+cycle of a tile, scan shift in traffic, 75% and 100% density and A1's RTL patch showed no other fault.
 
 .. list-table::
    :header-rows: 1
@@ -376,12 +378,10 @@ patch showed no fault.
      - Fix
      - Covered by
    * - RV-4
-     - The testbench's array read from the first ready cycle and its model judged a read by the bit in the request
-       cycle, so the workload, density and tileport runs failed on the changed RTL. Its bound from a release to the
-       next rise of the tile was 64 cycles, and the RTL now gives 63.
+     - The testbench's array read from the first ready cycle, so its rate was not that of an array that the port
+       budgets allow, and its bound from a release to the next rise of the tile was 64 cycles where the RTL gives 63.
      - moderate
-     - The testbench's array samples ``tile_ready``, reads and releases are judged by the bit in the cycle and the
-       cycle before, and the bound is 63 cycles as the interface states.
+     - The testbench's array samples ``tile_ready``, and the bound is 63 cycles as the interface states.
      - Every run of the testbench
    * - RV-5
      - With a sampling array both ``tile_ready`` bits are 1 for one cycle at each hand-over. Counted in H, these
@@ -396,14 +396,14 @@ patch showed no fault.
        63rd or 64th row it rose after the 64th write, and a sampling array then held the drain 1 or 2 cycles at the
        next hand-over (66 cycles between tiles after a tile whose last rows were 64 bytes long).
      - moderate
-     - Nothing holds the last three rows of a tile, so the tile is made ready when its 64th row is in the realign
-       output register, and ``tile_ready`` always rises in the cycle before the 64th write.
-     - Density run of the testbench (tiles exactly 64 cycles apart up to 50% density)
+     - The tile is made ready when its 64th row is in the realign output register, so ``tile_ready`` rises one
+       cycle before the 64th write whatever the gaps.
+     - Density run of the testbench: tiles that end with dense rows, then tiles exactly 64 cycles apart
    * - RV-7
      - The port table said that ``tile_ready`` means 64 complete rows, but at full rate the bit rises with 62 rows
        written.
      - minor
-     - The port table says when the tile can be read and released.
+     - The port table says that the tile can be read and released.
      - Interface, Ports
    * - RV-8
      - The interface did not give the shortest time from a release to the next rise of the tile, which the testbench
@@ -415,5 +415,26 @@ patch showed no fault.
      - The specification named only the array's hold of the write tile as a hold of W, but a read of the write tile
        in its macro cycle also holds it.
      - minor
-     - The specification names both holds and why neither reaches the last three rows of a tile.
+     - The specification names both holds.
      - Specification, Pipeline
+   * - RV-10
+     - A read in the first ready cycle holds the 64th row in W until a cycle without a read of the tile. An array
+       that reads the tile in every cycle from that cycle and releases it only once the other tile is ready stops
+       the drain for good, since the other tile then never fills. Release 1.7 had no such case.
+     - moderate
+     - None in the RTL. Only an array that reads on its own schedule can make the first read in that cycle, and the
+       interface tells such an array to leave a cycle without a read of the tile before it waits for the other one.
+       A 512-bit register that takes the waiting row off W would remove the case, at about 1,500 cells beside the
+       tile pins.
+     - Interface, Tile read port; the review's scratch simulation only
+   * - RV-11
+     - The integration notes still called a read or release in the first ready cycle a protocol error.
+     - minor
+     - The integration notes follow the interface.
+     - Integration notes, Latencies
+   * - RV-12
+     - The interface and the specification said that the next fill's rows go into a released tile, which is wrong
+       for fills of three and four tiles, whose later tiles are in the same fill.
+     - minor
+     - Both say that the next 64 rows of the row stream, or the first row written after the release, go there.
+     - Interface, Tile read port; specification, Memories

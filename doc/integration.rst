@@ -87,9 +87,11 @@ Latencies
 ``act_out`` repeats ``act_in`` exactly two cycles later, through resets. Tile-read data follows its request by three
 cycles. The array schedule may rely on both numbers.
 
-The array reads and releases a tile from the cycle after it has sampled the tile's ``tile_ready`` bit at 1, as its
-365 ps budgets require. A read or release in the cycle in which the bit rises is a protocol error. An array that
-reads one row per cycle and releases each tile with its last read gets a tile every 64 cycles up to 50% density.
+The array samples ``tile_ready`` and reads a tile from the cycle after it has seen the tile's bit at 1, as its 365 ps
+budgets require. An array that reads one row per cycle and releases each tile with its last read gets a tile every 64
+cycles up to 50% density. A read in the cycle in which the bit rises is also served, but it holds the tile's 64th row
+until a cycle in which the tile is not read, so an array that reads on its own schedule must not read a tile in every
+cycle from its first ready cycle while it waits for the other tile.
 
 Power
 -----
@@ -411,6 +413,11 @@ project's own checks and the figures, and later commits of a release change only
        write at full rate and a drain from an empty bitmap queue waits for the value stream (1000 rows per
        kilocycle), and the hand-off extraction sets the via resistance. New layouts of both grades with their ECOs,
        and A1's lists written again.
+   * - 1.8
+     - R38, ``1767ebf``
+     - A tile becomes ready one cycle before its 64th write, so an array that samples ``tile_ready``, as the port
+       budgets require, gets a tile every 64 cycles. New layouts of both grades with their ECOs, and A1's lists
+       written again.
 
 RTL changes since the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -423,11 +430,13 @@ gates (``7b9123d``) and the ``presetn`` reset select (``dcdfd7e``). Release 1.4 
 cells (``b0a8872``), after which ``ID`` still reads 0x5744_0001. Release 1.7 (``00b27f6``, ``0909ab3``) starts a
 fill's drain only with its first bitmap read, holds ``ENABLE`` at 0 in the ``clk`` domain while ``presetn`` is
 asserted, disarms the design's assertions in test mode, makes a tile ready with its 64th write at full rate, and
-holds the first row of a drain that starts from an empty bitmap queue until the value stream stops reading. A1's
-changes are patches in ``eco/a1`` that make applies to copies, so ``rtl/`` holds A0. The x-check and scan benches and
-the model stay as locked and pass unchanged on A0. The testbench gained the tests of release 1.7, and its bound on a
-tile's ready time after its release follows the interface (64 cycles). The outline is frozen at a core of
-179.280 x 210.600 um and a die of 183.384 x 214.920 um.
+holds the first row of a drain that starts from an empty bitmap queue until the value stream stops reading. Release
+1.8 (``4849571``, ``6f8a154``, ``ccd703e``) makes a tile ready one cycle before its 64th write and answers a read of
+that row made in the first ready cycle from the write stage. A1's changes are patches in ``eco/a1`` that make applies
+to copies, so ``rtl/`` holds A0. The x-check and scan benches and the model stay as locked and pass unchanged on A0.
+The testbench gained the tests of releases 1.7 and 1.8, its array samples ``tile_ready``, and its bound on a tile's
+ready time after its release follows the interface (63 cycles). The outline is frozen at a core of 179.280 x 210.600
+um and a die of 183.384 x 214.920 um.
 
 A new A1 patch
 ~~~~~~~~~~~~~~

@@ -210,10 +210,10 @@ Tile read port
 
 ``tile_ready[t]`` rises one cycle before the 64th row of tile ``t`` can be written, which at full rate is the cycle
 of the 63rd row's write. It stays 1 until the array releases the tile by a cycle with ``tile_release[t]`` at 1, and
-is 0 from the cycle after the release. Rows of the next fill are then written into that tile. From a release to the
-next rise of the same bit there are at least 63 cycles, or 64 when a read of the tile is requested in the cycle of
-the release. A release of a tile whose ``tile_ready`` bit is 0 is ignored, increments ``RELEASE_ERRORS`` and sets
-``STATUS.RELEASE_ERR``.
+is 0 from the cycle after the release. The next 64 rows of the row stream are then written into that tile. From a
+release to the next rise of the same bit there are at least 63 cycles, or 64 when a read of the tile is requested in
+the cycle of the release. A release of a tile whose ``tile_ready`` bit is 0 is ignored, increments ``RELEASE_ERRORS``
+and sets ``STATUS.RELEASE_ERR``.
 
 A read is requested by a cycle with ``tile_rd_en`` at 1 and the tile and row on ``tile_rd_addr``. For a request in
 cycle ``n``, ``tile_rd_valid`` is 1 in cycle ``n + 3`` with the row on ``tile_rd_data``. A request can be made in
@@ -223,9 +223,10 @@ every cycle, and responses come in request order. ``tile_rd_valid`` is 0 in ever
 Whether a read is allowed depends on ``tile_ready`` in the cycle of the request:
 
 * ``tile_ready[t]`` is 1: the row is returned. This includes a read in the same cycle as the release of the tile,
-  which is served from the tile before any row of the next fill is written, and a read in the first cycle of
+  which is served from the tile before any later row is written into it, and a read in the first cycle of
   ``tile_ready[t]``. Such a read holds the 64th row's write until a cycle in which no read of the tile reaches the
-  memory, so an array that reads the tile in every cycle from its first ready cycle slows the drain.
+  memory, and the drain waits for it. An array that reads the tile in every cycle from its first ready cycle therefore
+  stops the drain for as long as it reads, and must not keep reading the tile while it waits for the other one.
 * ``tile_ready[t]`` is 0: the response is a row of zeros, with ``tile_rd_valid`` at 1, ``READ_ERRORS`` is
   incremented and ``STATUS.READ_ERR`` is set. The request never reaches the tile's memory.
 
