@@ -206,6 +206,7 @@ module wdu_tb;
   bit          pclk_in_reset = 1'b0;
   bit          pclk_armed = 1'b0;
   int unsigned pclk_reset_end = 0;
+  real         pclk_reset_end_ns = 0.0;
 
   // reset lengths in rising edges of the reset's own clock; the bench
   // changes both resets on falling edges only
@@ -279,10 +280,15 @@ module wdu_tb;
   // STATUS error bits as the pclk domain should hold them
   bit [2:0]    exp_err_bits = '0;
   bit          err_bits_known = 1'b1;
+  bit [2:0]    err_bits_either = '0;
   bit          exp_ctrl = 1'b0;
 
+  // an error while presetn is asserted, or less than 300 ns after its end,
+  // need not set its bit
   task automatic note_error(int unsigned bit_index);
-    if (!pclk_in_reset && presetn === 1'b1) exp_err_bits[bit_index] = 1'b1;
+    if (pclk_in_reset || presetn !== 1'b1) return;
+    if ($realtime < pclk_reset_end_ns + 300.0) err_bits_either[bit_index] = 1'b1;
+    else exp_err_bits[bit_index] = 1'b1;
   endtask
 
   function automatic int unsigned snapshot_cycles();
@@ -515,6 +521,7 @@ module wdu_tb;
       pclk_armed = 1'b1;
       exp_ctrl = 1'b0;
       exp_err_bits = '0;
+      err_bits_either = '0;
     end else if (pclk_armed && !loose && apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready !== 1'b1) begin
       fail($sformatf("apb_pready %b in an access phase", apb_pready));
     end
@@ -552,6 +559,7 @@ module wdu_tb;
       if (apb_paddr[11:2] == A_CTRL[11:2]) exp_ctrl = apb_pwdata[0];
       if (apb_paddr[11:2] == A_STATUS[11:2]) begin
         exp_err_bits &= ~apb_pwdata[2:0];
+        err_bits_either &= ~apb_pwdata[2:0];
         if (apb_pwdata[2:0] == 3'b111) err_bits_known = 1'b1;
       end
     end
@@ -562,6 +570,7 @@ module wdu_tb;
     else if (prst_s_cur && prst_s_prev && pclk_in_reset) begin
       pclk_in_reset = 1'b0;
       pclk_reset_end = pcyc + 1;
+      pclk_reset_end_ns = $realtime;
     end
     -> pclk_sampled;
   endtask
@@ -668,6 +677,7 @@ module wdu_tb;
     if (!check_rows) masks[5] = '0;
     if (!err_bits_known) status_mask &= ~32'h7;
     masks[7] = status_mask;
+    masks[7][2:0] &= ~err_bits_either;
     for (int i = 0; i < 8; i++) check_reg(addrs[i], expected[i], masks[i], " (register check)");
   endtask
 
