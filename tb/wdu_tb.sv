@@ -98,6 +98,8 @@ module wdu_tb;
   int unsigned beats_accepted = 0;
   int unsigned tiles_ready_count = 0;
   int unsigned reads_checked = 0;
+  int unsigned first_cycle_reads = 0;
+  int unsigned first_cycle_releases = 0;
   int unsigned act_count = 0;
   int unsigned act_matches[1:3] = '{0, 0, 0};
   int unsigned read_latency_max = 0;
@@ -137,6 +139,9 @@ module wdu_tb;
     finished = 1'b1;
     $display("[%s] %0d clk cycles, %0d beats accepted, %0d tiles ready, %0d reads checked, %0d errors",
              test_name, cyc, beats_accepted, tiles_ready_count, reads_checked, errors);
+    if (first_cycle_reads + first_cycle_releases > 0)
+      $display("[%s] %0d reads and %0d releases in a tile's first ready cycle", test_name, first_cycle_reads,
+               first_cycle_releases);
 
     // latencies as observed: the activation delay that matched in every cycle, the longest read
     for (int delay = 1; delay <= 3; delay++) begin
@@ -412,8 +417,8 @@ module wdu_tb;
     bit [15:0] read_errors_before;
     bit [1:0]  readable;
 
-    // a tile is read and released only in a cycle in which its bit is 1 and was 1 in the cycle before
-    for (int t = 0; t < 2; t++) readable[t] = tile_ready[t] === 1'b1 && ready_prev[t];
+    // a read or release is judged by tile_ready in the request cycle alone
+    for (int t = 0; t < 2; t++) readable[t] = tile_ready[t] === 1'b1;
 
     if ($isunknown(tile_ready) || $isunknown(tile_rd_valid)) begin
       if (!loose) fail($sformatf("tile port unknown: tile_ready %b tile_rd_valid %b", tile_ready, tile_rd_valid));
@@ -472,6 +477,7 @@ module wdu_tb;
       read_errors_before = model.read_errors;
       r.data = model.read(r.tile, r.row, readable[r.tile]);
       if (model.read_errors != read_errors_before) note_error(1);
+      if (readable[r.tile] && !ready_prev[r.tile]) first_cycle_reads++;
       responses.push_back(r);
     end
 
@@ -487,6 +493,7 @@ module wdu_tb;
         if (readable[t]) begin
           release_prev[t] = 1'b1;
           released_at[t] = cyc;
+          if (!ready_prev[t]) first_cycle_releases++;
         end else begin
           note_error(2);
         end
@@ -797,7 +804,7 @@ module wdu_tb;
   endtask
 
   // array model reading the tiles
-  typedef enum int { READER_EAGER, READER_SLOW, READER_MANUAL } reader_mode_t;
+  typedef enum int { READER_EAGER, READER_SLOW, READER_MANUAL, READER_AT_RISE } reader_mode_t;
 
   typedef struct {
     int unsigned at;
@@ -820,6 +827,7 @@ module wdu_tb;
   int unsigned  reader_hold_until[$];
   bit [1:0]     reader_seen = '0;
   int unsigned  reader_idle_until = 0;
+  int unsigned  reader_rise_tiles = 0;
   tile_op_t     tile_ops[$];
 
   // the array acts on tile_ready as sampled at the rising edge
@@ -873,7 +881,7 @@ module wdu_tb;
     end
 
     if (reader_mode == READER_MANUAL) begin
-      // an op with rise set waits for the first cycle of that tile's bit (error tests only)
+      // an op with rise set waits for the first cycle of that tile's bit
       if (tile_ops.size() > 0 && cyc >= tile_ops[0].at && (tile_ops[0].rise < 0 || ready_rose(tile_ops[0].rise))) begin
         tile_op_t op;
         op = tile_ops.pop_front();
@@ -882,12 +890,15 @@ module wdu_tb;
         tile_release = op.release_bits;
       end
     end else if (!clk_in_reset) begin
+      // READER_AT_RISE acts on the current cycle's tile_ready, which no real
+      // array can, so that its first read falls in the tile's first ready cycle
       for (int t = 0; t < 2; t++) begin
-        if (ready_sampled[t] && !reader_seen[t]) begin
+        bit seen = (reader_mode == READER_AT_RISE) ? tile_ready[t] === 1'b1 : ready_sampled[t];
+        if (seen && !reader_seen[t]) begin
           reader_seen[t] = 1'b1;
           reader_order.push_back(t);
         end
-        if (!ready_sampled[t]) reader_seen[t] = 1'b0;
+        if (!seen) reader_seen[t] = 1'b0;
       end
 
       if (reader_held.size() > 0 && reader_may_release(reader_hold_until[0])) begin
@@ -905,15 +916,23 @@ module wdu_tb;
           reader_row_order.shuffle();
           if ($urandom_range(3) == 0) reader_row_order.push_back($urandom_range(63));
         end
+        // row 63 among the first four reads, so that it is read before the
+        // 64th write has reached the memory
+        if (reader_mode == READER_AT_RISE) begin
+          void'(reader_row_order.pop_back());
+          reader_row_order.shuffle();
+          reader_row_order.insert(reader_rise_tiles % 4, 63);
+          reader_rise_tiles++;
+        end
       end
 
       if (reader_current >= 0) begin
-        if (reader_mode == READER_EAGER || $urandom_range(99) >= 30) begin
+        if (reader_mode != READER_SLOW || $urandom_range(99) >= 30) begin
           tile_rd_en = 1'b1;
           tile_rd_addr = {reader_current[0], 6'(reader_row_order[reader_index])};
           reader_index++;
           if (reader_index == reader_row_order.size()) begin
-            if (reader_mode == READER_EAGER && !reader_hold && reader_release_at == 0) begin
+            if (reader_mode != READER_SLOW && !reader_hold && reader_release_at == 0) begin
               tile_release[reader_current] = 1'b1;
             end else begin
               reader_held.push_back(reader_current);
@@ -924,8 +943,8 @@ module wdu_tb;
           end
         end
       end else if (reader_noise_pct != 0 && $urandom_range(99) < reader_noise_pct) begin
-        // stray reads and releases of tiles not seen ready, which includes a
-        // tile's first ready cycle
+        // stray reads and releases of tiles not seen ready. Those that fall in
+        // a tile's first ready cycle are served.
         int t;
         t = $urandom_range(1);
         if (!ready_sampled[t] && !reader_seen[t]) begin
@@ -1708,7 +1727,7 @@ module wdu_tb;
     wait_cycles(6);
   endtask
 
-  // returns once tile t can be read: its bit is 1 and was 1 at the last rising edge
+  // returns once the array has seen tile t ready at a rising edge
   task automatic wait_tile_ready(int t, int unsigned limit = 5000);
     int unsigned start = cyc;
     while (!(tile_ready[t] === 1'b1 && ready_sampled[t])) begin
@@ -1783,29 +1802,55 @@ module wdu_tb;
     end
 
     first_ready_cycles();
+    reads_from_first_ready_cycle();
   endtask
 
-  // in a tile's first ready cycle a read returns zeros with tile_rd_valid and
-  // counts in READ_ERRORS, and a release is ignored and counts in RELEASE_ERRORS;
-  // in the second a read returns the row and a release frees the tile. The
-  // ops of the first cycle act on the current tile_ready, as no array can.
+  // reads and releases from a tile's first ready cycle, each case on a fresh
+  // 64-row fill. The first op acts on the current cycle's tile_ready, which no
+  // real array can. Every read must return its row, a release must free the
+  // tile from the next cycle, and no error may be counted.
   task automatic first_ready_cycles();
-    for (int k = 0; k < 3; k++) begin
+    int unsigned reads_before = first_cycle_reads;
+    int unsigned releases_before = first_cycle_releases;
+    int unsigned reads_planned = 0;
+    int unsigned releases_planned = 0;
+
+    for (int k = 0; k < 8; k++) begin
       int t = model.stream_rows / 64 % 2;
-      bit read_first = (k != 1);
-      bit release_first = (k != 0);
-      bit [5:0] x = 6'($urandom_range(63));
-      // the last rows, at full rate written in the first and second ready cycles
-      bit [5:0] y = (k == 2) ? 6'd62 : 6'd63;
+      int rows[$];
+      int release_at;
+      int x = $urandom_range(62);
       bit [15:0] read_errors = model.read_errors;
       bit [15:0] release_errors = model.release_errors;
       // up to 50% density the bit rises with the 63rd write, above it later
-      int unsigned per_row = (k == 1) ? $urandom_range(64, 33) : $urandom_range(32, 1);
+      int unsigned per_row = (k % 2 == 1) ? $urandom_range(64, 33) : $urandom_range(32, 1);
       int unsigned start;
-      row_t row;
+      string plan = "";
 
-      tile_op(0, read_first, {t[0], x}, release_first ? 2'(1 << t) : 2'b00, t);
-      tile_op(0, 1'b1, {t[0], y}, 2'(1 << t));
+      // row read in each cycle from the first ready cycle, -1 for none
+      case (k)
+        0: rows = '{63, 62, x};
+        1: rows = '{63, x};
+        // a pause of one and of two cycles
+        2, 3: begin
+          rows = '{x};
+          repeat (k - 1) rows.push_back(-1);
+          rows.push_back(63);
+        end
+        4: rows = '{63};
+        5: rows = '{-1};
+        6: rows = '{62};
+        default: rows = '{62, 63};
+      endcase
+      release_at = rows.size() - 1;
+      if (rows[0] >= 0) reads_planned++;
+      if (release_at == 0) releases_planned++;
+
+      foreach (rows[i]) begin
+        tile_op(0, rows[i] >= 0, {t[0], 6'(rows[i] < 0 ? 0 : rows[i])}, (i == release_at) ? 2'(1 << t) : 2'b00,
+                (i == 0) ? t : -1);
+        plan = {plan, (i == 0) ? "" : " ", (rows[i] < 0) ? "-" : $sformatf("%0d", rows[i])};
+      end
       send(fill_uniform(64, per_row, random_order()));
       start = cyc;
       while (!ready_rose(t)) begin
@@ -1815,34 +1860,64 @@ module wdu_tb;
           return;
         end
       end
-      note($sformatf("tile %0d ready, %0d bytes a row: first ready cycle read %b release %b, second read and release",
-                     t, per_row, read_first, release_first));
+      note($sformatf("tile %0d ready, %0d bytes a row: rows read from the first ready cycle %s, released with the last",
+                     t, per_row, plan));
 
-      // second ready cycle, then the one after
-      @(negedge clk);
-      if (tile_ready[t] !== 1'b1) fail($sformatf("tile_ready[%0d] fell after a release in its first ready cycle", t));
-      @(negedge clk);
-      if (tile_ready[t] !== 1'b0) fail($sformatf("tile_ready[%0d] still 1 after a release in its second ready cycle", t));
-
-      // the responses, three cycles after each request
-      @(negedge clk);
-      if (read_first && (tile_rd_valid !== 1'b1 || tile_rd_data !== '0))
-        fail($sformatf("read of tile %0d row %0d in its first ready cycle: tile_rd_valid %b, %0d bytes not zero",
-                       t, x, tile_rd_valid, count_byte_diffs(tile_rd_data, '0)));
-      @(negedge clk);
-      row = model.tile[t][y];
-      if (row == '0) fail($sformatf("tile %0d row %0d is all zeros, so its read proves nothing", t, y));
-      if (tile_rd_valid !== 1'b1 || tile_rd_data !== row)
-        fail($sformatf("read of tile %0d row %0d in its second ready cycle: tile_rd_valid %b, %0d bytes wrong",
-                       t, y, tile_rd_valid, count_byte_diffs(tile_rd_data, row)));
+      // the bit up to the cycle after the release, and each response three cycles after its request
+      for (int i = 0; i < rows.size() + 3; i++) begin
+        if (i > 0) @(negedge clk);
+        if (i == release_at + 1 && tile_ready[t] !== 1'b0)
+          fail($sformatf("tile_ready[%0d] still 1 in the cycle after its release in ready cycle %0d", t, release_at + 1));
+        if (i >= 3 && rows[i - 3] >= 0) begin
+          row_t row = model.tile[t][rows[i - 3]];
+          if (row == '0) fail($sformatf("tile %0d row %0d is all zeros, so its read proves nothing", t, rows[i - 3]));
+          if (tile_rd_valid !== 1'b1 || tile_rd_data !== row)
+            fail($sformatf("read of tile %0d row %0d in ready cycle %0d: tile_rd_valid %b, %0d bytes wrong",
+                           t, rows[i - 3], i - 2, tile_rd_valid, count_byte_diffs(tile_rd_data, row)));
+        end
+      end
 
       wait_ops_done();
-      if (model.read_errors != read_errors + read_first || model.release_errors != release_errors + release_first)
-        fail($sformatf("the model counted %0d read and %0d release errors, expected %0d and %0d",
-                       model.read_errors - read_errors, model.release_errors - release_errors, read_first, release_first));
-      // READ_ERRORS, RELEASE_ERRORS and the STATUS bits against those counts
+      if (model.read_errors != read_errors || model.release_errors != release_errors)
+        fail($sformatf("%0d read and %0d release errors counted from the first ready cycle of tile %0d, none expected",
+                       model.read_errors - read_errors, model.release_errors - release_errors, t));
+      // READ_ERRORS, RELEASE_ERRORS, ROWS and the STATUS bits
       check_regs();
     end
+
+    // the ops of the first ready cycles landed there
+    if (first_cycle_reads - reads_before != reads_planned || first_cycle_releases - releases_before != releases_planned)
+      fail($sformatf("%0d reads and %0d releases seen in first ready cycles, %0d and %0d planned",
+                     first_cycle_reads - reads_before, first_cycle_releases - releases_before,
+                     reads_planned, releases_planned));
+  endtask
+
+  // the array reads every row of each tile one per cycle from its first ready
+  // cycle and releases the tile with its last read; every row must be right
+  // and every tile must complete, at any rate
+  task automatic reads_from_first_ready_cycle();
+    int unsigned tiles = tiles_ready_count;
+    int unsigned reads = reads_checked;
+    int unsigned first_reads = first_cycle_reads;
+    bit [15:0] read_errors = model.read_errors;
+    bit [15:0] release_errors = model.release_errors;
+
+    reader_mode = READER_AT_RISE;
+    send(fill_uniform(256, $urandom_range(32, 1), random_order()));
+    send(fill_uniform(128, $urandom_range(64, 33), random_order()));
+    wait_tiles(tiles + 6);
+    wait_drained();
+    reader_mode = READER_MANUAL;
+    note($sformatf("reader from the first ready cycle: %0d tiles, %0d reads checked, %0d of them in a first ready cycle",
+                   tiles_ready_count - tiles, reads_checked - reads, first_cycle_reads - first_reads));
+
+    if (tiles_ready_count - tiles != 6 || reads_checked - reads != 6 * 64 || first_cycle_reads - first_reads != 6)
+      fail($sformatf("reader from the first ready cycle: %0d tiles, %0d reads, %0d in a first ready cycle; 6, 384 and 6 expected",
+                     tiles_ready_count - tiles, reads_checked - reads, first_cycle_reads - first_reads));
+    if (model.read_errors != read_errors || model.release_errors != release_errors)
+      fail($sformatf("reader from the first ready cycle: %0d read and %0d release errors counted, none expected",
+                     model.read_errors - read_errors, model.release_errors - release_errors));
+    check_regs();
   endtask
 
   task automatic test_regs();
