@@ -107,6 +107,7 @@ module wdu_macro_clock_tb;
   int unsigned tiles_ready_count = 0;
   int unsigned reads_checked = 0;
   int unsigned ready_reads[2] = '{0, 0};
+  int unsigned first_cycle_reads = 0;
   wdu_ref      model = new();
   bit          stop_early = 1'b0;   // a run with many failures ends early
 
@@ -316,8 +317,8 @@ module wdu_macro_clock_tb;
     int unsigned errors_before;
     bit [1:0]    readable;
 
-    // a tile is read and released only in a cycle in which its bit is 1 and was 1 in the cycle before
-    for (int t = 0; t < 2; t++) readable[t] = tile_ready[t] === 1'b1 && ready_prev[t];
+    // a read or release is judged by tile_ready in the request cycle alone
+    for (int t = 0; t < 2; t++) readable[t] = tile_ready[t] === 1'b1;
 
     if (!loose && ($isunknown(tile_ready) || $isunknown(tile_rd_valid)))
       fail($sformatf("tile port unknown: tile_ready %b tile_rd_valid %b", tile_ready, tile_rd_valid));
@@ -361,6 +362,7 @@ module wdu_macro_clock_tb;
       r.data = model.read(r.tile, r.row, readable[r.tile]);
       if (model.read_errors != errors_before) err_event(1);
       else ready_reads[r.tile]++;
+      if (readable[r.tile] && !ready_prev[r.tile]) first_cycle_reads++;
       responses.push_back(r);
     end
 
@@ -683,7 +685,7 @@ module wdu_macro_clock_tb;
     if (tile_op_wait > 0) begin
       tile_op_wait--;
     end else if (tile_ops.size() > 0) begin
-      // an op with rise set waits for the first cycle of that tile's bit (error checks only)
+      // an op with rise set waits for the first cycle of that tile's bit, which no real array can see in time
       if (tile_ops[0].rise < 0 || ready_rose(tile_ops[0].rise)) begin
         tile_op_t op;
         op = tile_ops.pop_front();
@@ -1003,14 +1005,19 @@ module wdu_macro_clock_tb;
     // both buffers full, drain stopped, no DMA
     idle_gap(1500, "both buffers full with ENABLE clear", 2'b11, 1'b1);
 
-    // both fills drain into the two tiles, which are then held. In each tile's first ready cycle a read and a
-    // release, both errors that reach no macro; in its second a read, which reaches the tile's two macros once
+    // both fills drain into the two tiles, which are then held. Each tile is read three times from its first ready
+    // cycle on, row 63 first, and in tile 0's third ready cycle tile 1, not yet ready, is read and released. Every
+    // read of a ready tile reaches the tile's two macros once, the 64th write that these reads hold still comes, and
+    // the two errors reach no macro.
     begin
       int unsigned read_errors = model.read_errors;
       int unsigned release_errors = model.release_errors;
+      int unsigned first_reads = first_cycle_reads;
       for (int k = 0; k < 2; k++) begin
-        tile_op(1'b1, {k[0], 6'($urandom_range(63))}, 2'(1 << k), 0, k);
-        tile_op(1'b1, {k[0], 6'($urandom_range(63))});
+        tile_op(1'b1, {k[0], 6'd63}, 2'b00, 0, k);
+        tile_op(1'b1, {k[0], 6'($urandom_range(62))});
+        if (k == 0) tile_op(1'b1, {1'b1, 6'($urandom_range(63))}, 2'b10);
+        tile_op(1'b1, {k[0], 6'($urandom_range(62))});
       end
       mid_low();
       s0 = snap();
@@ -1020,17 +1027,23 @@ module wdu_macro_clock_tb;
       wait_cycles(40);
       mid_low();
       s1 = snap();
-      if (tile_ready !== 2'b11) fail($sformatf("tile_ready %b after releases in the first ready cycles, 11 expected", tile_ready));
-      if (model.read_errors - read_errors != 2 || model.release_errors - release_errors != 2)
-        fail($sformatf("%0d read and %0d release errors in the first ready cycles, 2 and 2 expected",
+      if (tile_ready !== 2'b11) fail($sformatf("tile_ready %b after reads from the first ready cycles, 11 expected", tile_ready));
+      if (first_cycle_reads - first_reads != 2)
+        fail($sformatf("%0d reads in a first ready cycle, 2 expected", first_cycle_reads - first_reads));
+      if (model.read_errors - read_errors != 1 || model.release_errors - release_errors != 1)
+        fail($sformatf("%0d read and %0d release errors while tile 1 was not ready, 1 and 1 expected",
                        model.read_errors - read_errors, model.release_errors - release_errors));
       for (int m = 6; m < NMACROS; m++) begin
         int tt = (m - 6) / 2;
         int unsigned reads = s1.ready_reads[tt] - s0.ready_reads[tt];
-        if (reads != 1 || s1.writes[m] - s0.writes[m] != 64 ||
+        if (reads != 3 || s1.writes[m] - s0.writes[m] != 64 ||
             s1.accesses[m] - s0.accesses[m] != s1.writes[m] - s0.writes[m] + reads)
-          fail($sformatf("first and second ready cycles of tile %0d: %s accessed %0d times (%0d writes), %0d reads of a readable tile, 64 writes and 1 read expected",
+          fail($sformatf("reads from the first ready cycle of tile %0d: %s accessed %0d times (%0d writes), %0d reads of a ready tile, 64 writes and 3 reads expected",
                          tt, MACRO_NAMES[m], s1.accesses[m] - s0.accesses[m], s1.writes[m] - s0.writes[m], reads));
+        if (s1.edges[m] - s0.edges[m] != s1.accesses[m] - s0.accesses[m] || s1.idle_edges[m] != s0.idle_edges[m])
+          fail($sformatf("reads from the first ready cycle of tile %0d: %s clocked %0d times for %0d accesses, %0d times without one",
+                         tt, MACRO_NAMES[m], s1.edges[m] - s0.edges[m], s1.accesses[m] - s0.accesses[m],
+                         s1.idle_edges[m] - s0.idle_edges[m]));
       end
     end
     idle_gap(1500, "both tiles held, nothing waiting", 2'b00, 1'b0);
