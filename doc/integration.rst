@@ -102,8 +102,8 @@ whole block. Signals use M1 to M7 only. The block's own static drop limit is 2% 
 pins held at the nominal supply, and the drop of the cluster grid above the pins adds to that figure. The README
 gives the measured drop.
 
-At the workload at SS the block draws 60.64 mW at 1.1 GHz and 61.38 mW at 1.25 GHz, the A0 ECO layouts that are
-handed off 61.00 and 61.75 mW, and A1 61.00 and 61.76 mW, about 97 and 98 mA from the 0.63 V supply (run R37). The
+At the workload at SS the block draws 60.64 mW at 1.1 GHz and 61.23 mW at 1.25 GHz, the A0 ECO layouts that are
+handed off 61.00 and 61.59 mW, and A1 61.01 and 61.60 mW, about 97 and 98 mA from the 0.63 V supply (run R38). The
 macros take 48.3 mW of it, of which
 40 mW is the fixed figure of the specification for the ten instances; their clocks run only in the cycles that
 access them. The figures of the next paragraph are those of the sizing case, with every macro clocked in every
@@ -147,7 +147,7 @@ figures in ``build/handoff/check.txt``, which is written only when all of them p
 ``make handoff GRADE=1g25`` writes the views of the 1.25 GHz grade's ECO layout into ``build/handoff_1g25/`` in the
 same way. ``make handoff-a1`` writes revision A1's views from its patched layout into ``build/handoff_a1/``, and
 ``build/handoff_a1_1g25/`` with ``GRADE=1g25``, building the metal patch first where it is missing. The figures
-below are those of the layouts of run R37, A0's ECO layouts and A1's patched ones. Each set took about a minute, one
+below are those of the layouts of run R38, A0's ECO layouts and A1's patched ones. Each set took about a minute, one
 four-thread session at a time.
 
 .. list-table::
@@ -183,8 +183,8 @@ four-thread session at a time.
      - The port-budget procedures, replaced by their results
 
 The GDS is checked against the DEF that sign-off reads. It must have the single top cell ``wdu``, the DEF's outline
-(183.384 x 214.920 um) and, master by master, the DEF's placed cells (122,812 of 177 masters at 1.1 GHz, 122,021
-of 246 at 1.25 GHz, in both revisions). The DEF must in turn
+(183.384 x 214.920 um) and, master by master, the DEF's placed cells (122,177 of 173 masters at 1.1 GHz, 122,055
+of 248 at 1.25 GHz, in both revisions). The DEF must in turn
 have the database's instance count and die area.
 
 The abstract has the full outline, the 1,992 signal pins (904 shapes on M4 at the west and east edges, 544 each on M5
@@ -200,8 +200,8 @@ The timing models are written from the functional constraints as ``write_sdc`` g
 ``set_driving_cell`` lines, because ``write_timing_model`` counts an input's driving cell into every arc, the clock
 port's included. The constraints' derates (5% for on-chip variation, 10% on the macros) are in force. They enter the
 setup and hold checks and the minimum periods, so the cluster must not derate these again. At SS the first entry of
-the ``dma_valid`` setup check is -3.0 ps and that of its hold check 153.5 ps in A0 (-2.9 and 153.7 ps in A1), and
--48.8 and 171.8 ps at 1.25 GHz (-49.0 and 172.0 ps in A1). Each corner is written in a session that has
+the ``dma_valid`` setup check is 4.3 ps and that of its hold check 174.1 ps in A0 (4.3 and 175.1 ps in A1), and
+-56.5 and 180.4 ps at 1.25 GHz (-57.0 and 181.0 ps in A1). Each corner is written in a session that has
 loaded only that corner's libraries. A model written from an earlier layout with both SS and FF loaded took the SS
 minimum period of ``clk`` at FF (890.4 ps for 484.1 ps), though its clock-to-output arcs were right. Each model contains the following.
 
@@ -236,77 +236,77 @@ estimates.
      - ``clk`` minimum period
      - ``pclk`` minimum period
    * - SS, 1.1 GHz, A0
-     - 302.0 ps
-     - 676.5 ps
-     - 869.8 ps (estimate)
-     - 834.1 ps (estimate)
+     - 254.9 ps
+     - 829.5 ps
+     - 877.0 ps (estimate)
+     - 877.3 ps (estimate)
    * - TT, 1.1 GHz, A0
-     - 211.9 ps
-     - 462.1 ps
-     - 626.1 ps
-     - 572.4 ps
+     - 182.6 ps
+     - 564.3 ps
+     - 629.0 ps
+     - 599.6 ps
    * - FF, 1.1 GHz, A0
-     - 160.2 ps
-     - 341.1 ps
-     - 490.1 ps (estimate)
-     - 423.1 ps (estimate)
+     - 140.9 ps
+     - 416.1 ps
+     - 490.7 ps (estimate)
+     - 445.7 ps (estimate)
    * - SS, 1.1 GHz, A1
-     - 302.1 ps
-     - 682.6 ps
-     - 869.9 ps (estimate)
-     - 841.7 ps (estimate)
+     - 255.9 ps
+     - 835.0 ps
+     - 877.1 ps (estimate)
+     - 925.7 ps (estimate)
    * - TT, 1.1 GHz, A1
-     - 212.0 ps
-     - 466.1 ps
-     - 626.1 ps
-     - 577.2 ps
+     - 183.2 ps
+     - 567.7 ps
+     - 629.0 ps
+     - 632.4 ps
    * - FF, 1.1 GHz, A1
-     - 160.3 ps
-     - 343.9 ps
-     - 490.1 ps (estimate)
-     - 426.5 ps (estimate)
+     - 141.4 ps
+     - 418.4 ps
+     - 490.7 ps (estimate)
+     - 466.1 ps (estimate)
    * - SS, 1.25 GHz, A0
-     - 262.1 ps
-     - 585.6 ps
-     - 789.0 ps (estimate)
-     - 799.0 ps (estimate)
+     - 260.3 ps
+     - 542.5 ps
+     - 773.9 ps (estimate)
+     - 697.6 ps (estimate)
    * - TT, 1.25 GHz, A0
-     - 186.2 ps
-     - 408.0 ps
-     - 582.5 ps
-     - 542.2 ps
+     - 186.5 ps
+     - 382.4 ps
+     - 566.0 ps
+     - 479.0 ps
    * - FF, 1.25 GHz, A0
-     - 142.6 ps
-     - 317.6 ps
-     - 468.5 ps (estimate)
-     - 403.9 ps (estimate)
+     - 144.1 ps
+     - 300.9 ps
+     - 457.3 ps (estimate)
+     - 355.7 ps (estimate)
    * - SS, 1.25 GHz, A1
-     - 262.2 ps
-     - 586.7 ps
-     - 791.2 ps (estimate)
-     - 801.2 ps (estimate)
+     - 261.8 ps
+     - 543.0 ps
+     - 773.9 ps (estimate)
+     - 698.9 ps (estimate)
    * - TT, 1.25 GHz, A1
-     - 186.2 ps
-     - 408.2 ps
-     - 583.9 ps
-     - 544.5 ps
+     - 187.6 ps
+     - 382.4 ps
+     - 566.2 ps
+     - 479.9 ps
    * - FF, 1.25 GHz, A1
-     - 142.6 ps
-     - 317.7 ps
-     - 469.5 ps (estimate)
-     - 404.8 ps (estimate)
+     - 144.6 ps
+     - 300.9 ps
+     - 457.4 ps (estimate)
+     - 356.3 ps (estimate)
 
 The check reads the three models back with ``read_liberty``. Their pins must equal the database's ports, and each of
 the four figures above must grow from FF to TT to SS, which the mixed-corner model above fails.
 
 The netlist is the database written without its CORE SPACER and CORE WELLTAP cells, that is fill, decap and taps.
-It holds 34,109 instances at 1.1 GHz and 35,581 at 1.25 GHz in both revisions, the 10 macros, the tie cells and the
+It holds 34,684 instances at 1.1 GHz and 34,720 at 1.25 GHz in both revisions, the 10 macros, the tie cells and the
 1,008 spare cells included, and must name the same cells as
 ``HANDOFF_NETLIST``. It has no supply connections and serves simulation and timing.
 
 The kit's extraction rules hold a single model, so the three SPEF files carry the same values. They are named by
-corner so that a cluster reads each with ``read_spef -corner``. Each holds 35,226 nets in A0 and 35,271 in A1
-(36,150 and 36,190 at 1.25 GHz) with their coupling
+corner so that a cluster reads each with ``read_spef -corner``. Each holds 36,458 nets in A0 and 36,499 in A1
+(36,476 and 36,516 at 1.25 GHz) with their coupling
 capacitances, which is every signal net that has wires or a port. Nets that end on a single cell pin have no wires
 and are left out. The check counts the nets of each file against the database and fails on any net of two or
 more pins without wires.
@@ -336,29 +336,29 @@ own constraints. These slacks only compare the two files, since sign-off judges 
      - Worst setup slack at SS
      - Worst hold slack at SS
    * - func, 1.1 GHz, A0
-     - 37.27 ps
-     - 28.92 ps
+     - 32.02 ps
+     - 26.95 ps
    * - shift, 1.1 GHz, A0
-     - 4129.98 ps
-     - 28.92 ps
+     - 4015.37 ps
+     - 26.95 ps
    * - func, 1.1 GHz, A1
-     - 28.16 ps
-     - 28.90 ps
+     - 31.96 ps
+     - 26.95 ps
    * - shift, 1.1 GHz, A1
-     - 4120.41 ps
-     - 28.90 ps
+     - 4011.37 ps
+     - 26.95 ps
    * - func, 1.25 GHz, A0
-     - 10.74 ps
-     - 29.40 ps
+     - 24.91 ps
+     - 28.24 ps
    * - shift, 1.25 GHz, A0
-     - 4170.70 ps
-     - 29.40 ps
+     - 4154.38 ps
+     - 28.24 ps
    * - func, 1.25 GHz, A1
-     - 8.60 ps
-     - 29.00 ps
+     - 23.44 ps
+     - 28.24 ps
    * - shift, 1.25 GHz, A1
-     - 4163.12 ps
-     - 29.00 ps
+     - 4153.41 ps
+     - 28.24 ps
 
 Not checked: the GDS against the database other than through the DEF, the parasitic values against another
 extractor, and the timing models against flat timing of a cluster, since no cluster exists yet.
@@ -414,7 +414,7 @@ project's own checks and the figures, and later commits of a release change only
        kilocycle), and the hand-off extraction sets the via resistance. New layouts of both grades with their ECOs,
        and A1's lists written again.
    * - 1.8
-     - R38, ``1767ebf``
+     - R38, ``d259d90``
      - A tile becomes ready one cycle before its 64th write, so an array that samples ``tile_ready``, as the port
        budgets require, gets a tile every 64 cycles. New layouts of both grades with their ECOs, and A1's lists
        written again.

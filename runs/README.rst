@@ -359,3 +359,13 @@ Overflow is global-route overflow in tracks. A record of each run that decided s
      - 0
      - 183.4 x 214.9
      - ``r37_release_1_7``
+   * - R38
+     - release 1.8: new tile store, both revisions of both grades to GDS, ECO and metal patch with A1's lists
+       written again, whole sign-off of six configurations with record
+     - +43.2, +38.9 ECO, +38.9 A1; +27.1, +24.7 ECO, +24.7 A1 at 1.25 GHz
+     - 0
+     - +6.3, +6.4 ECO, +6.4 A1; +8.4, +8.4, +8.4 at 1.25 GHz
+     - 23 tracks, 45 at 1.25 GHz
+     - 0
+     - 183.4 x 214.9
+     - ``r38_release_1_8``
