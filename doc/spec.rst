@@ -128,11 +128,12 @@ of a tile reaches them in the cycle after the 64th write, and its last read, mad
 them before the drain comes back to that tile. Each tile's macros then carry 64 writes and 64 reads in every 128
 cycles with no idle cycle, which is what one row per cycle needs.
 
-A read made in the first ready cycle, which the port budgets do not allow an array to make from ``tile_ready``, is
-still served. It reaches the macros together with the 64th row, and the row waits in W until a cycle in which no read
-of the tile reaches the macros. A read of the 64th row while it waits is answered from W (``forward_q``), which holds
-the row until that response has been taken. A read requested together with the release of a tile likewise holds the
-first write of the next fill into that tile for one cycle.
+A read made in the first ready cycle, which an array that samples ``tile_ready`` does not make, is still served. It
+reaches the macros together with the 64th row, and the row waits in W until a cycle in which no read of the tile
+reaches the macros. While reads of the tile continue in every cycle, the row waits and the drain waits behind it. A
+read of the 64th row while it waits is answered from W (``forward_q``), which holds the row until that response has
+been taken. A read requested together with the release of a tile likewise holds the first write into that tile after
+the release for one cycle.
 
 The value queue depth ``VQ_DEPTH`` is the sizing parameter of the block (6 to 8 entries). It is set at the first
 synthesis to the value whose cell count is nearest the planned 48,000. Synthesis gave 24,709, 25,471 and 25,943
@@ -184,7 +185,7 @@ model, because the kit ships only an empty model of the 64x256 macro and its oth
 A buffer is written only while it is being filled and read only while it drains. A tile's macros are written only
 while the tile is being filled. A read of a tile that is not ready never reaches its macros. A read that reaches a
 tile's macros holds any write into that tile in the same cycle, so no macro sees a read and a write in one cycle.
-This delays the first row of the next fill after a read requested with the release, and the 64th row after a read
+This delays the first row written into a tile after a read requested with its release, and the 64th row after a read
 made in the first ready cycle.
 
 Macro clock gating
