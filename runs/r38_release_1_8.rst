@@ -64,7 +64,9 @@ The locked four-state bench failed on ``6f8a154`` in CI's A1 checks, at its read
 
    start unknown: ERROR: build/a1/src/tb/wdu_xcheck_tb.sv:85: cycle 256: tile_rd_data differs from the expected row
 
-The testbench's H, the cycles that the workload's figure leaves out because the array holds both tiles, now counts
+The testbench's bound from a release to the next rise of the same tile is 63 cycles, was 64, since the interface now
+gives 63 (the next 64 rows written from the cycle after the release, the bit rising one cycle before the last). The
+testbench's H, the cycles that the workload's figure leaves out because the array holds both tiles, now counts
 only cycles with both ``tile_ready`` bits at 1 in which neither tile is released. With a sampling array both bits are
 1 for one cycle at each hand-over, and counting those would have given 1013.6 for tiles 64 cycles apart.
 
@@ -205,14 +207,14 @@ check passing; the A1 SPEF at 1.1 GHz holds::
    spef ss: routed nets hold 17558.1 kohm, 0 of them less than their vias
    handoff: views agree with the database
 
-The layouts in a working checkout of the same commit, built before R38, gave final DEFs equal to R38's in all six
-configurations.
+The layouts in a working checkout with the same RTL, layout scripts and patch lists, built before R38, gave final
+DEFs equal to R38's in all six configurations.
 
 CI
 --
 
-``.ci/run`` passed on a clean clone of ``d259d90`` (464 s, 9 of 9 steps). On ``6f8a154`` it failed at A1's checks
-on the four-state bench, which led to ``ccd703e``.
+``.ci/run`` passed on a clean clone of ``d259d90`` (464 s) and of ``80e1b45`` (469 s), 9 of 9 steps each. On ``1767ebf``, which holds the RTL of
+``6f8a154``, it failed at A1's checks on the four-state bench, which led to ``ccd703e``.
 
 Not run
 -------

@@ -1822,7 +1822,7 @@ module wdu_tb;
       int x = $urandom_range(62);
       bit [15:0] read_errors = model.read_errors;
       bit [15:0] release_errors = model.release_errors;
-      // up to 50% density the bit rises with the 63rd write, above it later
+      // up to 50% density the bit rises with the 63rd write, above it in a gap before the 64th
       int unsigned per_row = (k % 2 == 1) ? $urandom_range(64, 33) : $urandom_range(32, 1);
       int unsigned start;
       string plan = "";
