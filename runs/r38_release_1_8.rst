@@ -213,8 +213,9 @@ DEFs equal to R38's in all six configurations.
 CI
 --
 
-``.ci/run`` passed on a clean clone of ``d259d90`` (464 s) and of ``80e1b45`` (469 s), 9 of 9 steps each. On ``1767ebf``, which holds the RTL of
-``6f8a154``, it failed at A1's checks on the four-state bench, which led to ``ccd703e``.
+``.ci/run`` passed on a clean clone of ``d259d90`` (464 s) and of ``80e1b45`` (469 s), 9 of 9 steps each. On
+``1767ebf``, which holds the RTL of ``6f8a154``, it failed at A1's checks on the four-state bench, which led to
+``ccd703e``.
 
 Not run
 -------
