@@ -42,6 +42,23 @@ module wdu_tile_store (
   logic         forward;
   logic         forward_q;
 
+  logic         hold_valid_q;
+  logic         hold_tile_q;
+  logic [5:0]   hold_row_q;
+  logic [511:0] hold_data_q;
+  logic         hold_clk;
+  logic         hold_hit;
+  logic         hold_live;
+  logic         hold_load;
+  logic         hold_drain;
+  logic         write_direct;
+  logic         early_blocked;
+  logic         tile_late_q;
+  logic [1:0]   release_q;
+  logic [1:0]   read_busy;
+  logic [5:0]   write_address;
+  logic [511:0] write_data;
+
   logic [1:0]   read_select;
   logic [1:0]   write_select;
   logic [1:0]   macro_enable;
@@ -59,13 +76,22 @@ module wdu_tile_store (
   logic [31:0]  row_count_q;
 
   // write side
-  // a read of the write tile in its macro cycle holds the write, which covers a
-  // read requested together with the release of that tile. A tile made ready
-  // early still takes its last two rows.
+  // a row whose tile is being read goes to the holding register instead, and
+  // the register writes it back in a cycle in which the tile's macros are free.
+  // The drain waits only while the register holds a row of the write tile and
+  // that tile is read, which the ready rule below keeps from happening. A tile
+  // made ready early still takes its last two rows.
   assign row_ready = !reset
                   && (!tile_ready_q[write_tile_q] || write_row_q >= 6'd62)
-                  && !(access_valid_q && access_tile_q == write_tile_q);
+                  && !(read_busy[write_tile_q] && hold_live && hold_tile_q == write_tile_q);
   assign write_fire = row_valid && row_ready;
+  assign hold_load = write_fire && read_busy[write_tile_q];
+  assign write_direct = write_fire && !read_busy[write_tile_q];
+
+  // the write bus carries either the write stage's row or the held row
+  assign hold_drain = hold_live && !read_busy[hold_tile_q] && !write_direct;
+  assign write_address = hold_drain ? hold_row_q : write_row_q;
+  assign write_data = hold_drain ? hold_data_q : row_data;
 
   // nothing holds rows 62 to 64 of a tile before it is ready, so the row in the
   // realign register is written two cycles later. The tile is made ready when
@@ -74,6 +100,11 @@ module wdu_tile_store (
   // last read of a tile reaches the macros before the drain comes back to it.
   assign tile_early = next_rows_valid[1]
                    && 7'(write_row_q) + 7'(row_valid) + 7'(next_rows_valid[0]) == 7'd63;
+
+  // with a row of the write tile still held through the 63rd and 64th writes, a
+  // read in the first ready cycle would meet the 64th row with the register
+  // full, so the bit rises a cycle later, with the 64th write
+  assign early_blocked = hold_live && hold_tile_q == write_tile_q && row_valid && next_rows_valid[0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -87,6 +118,35 @@ module wdu_tile_store (
     end
   end
 
+  // holding register
+  // a held row of a tile released in the previous cycle is dropped, since
+  // the tile's next fill may be written from then on
+  assign hold_live = hold_valid_q && !release_q[hold_tile_q];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hold_valid_q <= 1'b0;
+    end else if (hold_load) begin
+      hold_valid_q <= 1'b1;
+    end else if (hold_drain || !hold_live) begin
+      hold_valid_q <= 1'b0;
+    end
+  end
+
+  wdu_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_load),
+    .reset       (reset),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_tile_q <= write_tile_q;
+    hold_row_q <= write_row_q;
+    hold_data_q <= row_data;
+  end
+
   // tile states, the ready flops are the port registers
   assign release_valid = reset ? 2'b00 : tile_release & tile_ready_q;
   assign release_error = reset ? 2'b00 : tile_release & ~tile_ready_q;
@@ -94,11 +154,15 @@ module wdu_tile_store (
   always_ff @(posedge clk) begin
     if (reset) begin
       tile_ready_q <= 2'b00;
+      tile_late_q <= 1'b0;
+      release_q <= 2'b00;
     end else begin
       for (int t = 0; t < 2; t++) begin
         tile_ready_q[t] <= (tile_ready_q[t] && !release_valid[t])
-                        || (tile_early && write_tile_q == t[0]);
+                        || (((tile_early && !early_blocked) || tile_late_q) && write_tile_q == t[0]);
       end
+      tile_late_q <= tile_early && early_blocked;
+      release_q <= release_valid;
     end
   end
 
@@ -109,11 +173,14 @@ module wdu_tile_store (
   assign request_allowed = tile_rd_en && !reset && tile_ready_q[request_tile];
   assign request_error = tile_rd_en && !reset && !tile_ready_q[request_tile];
 
-  // a read made in the tile's first ready cycle reaches the macros together with
-  // the 64th row, which then waits in W. A read of that row while it waits is
-  // answered from W, which holds it until the response has been taken.
-  assign forward = access_valid_q && access_tile_q == write_tile_q && access_row_q == 6'd63
-                && row_valid && write_row_q == 6'd63;
+  // a read of the held row is answered from the register and leaves the macros
+  // free. A read made in the tile's first ready cycle reaches the macros
+  // together with the 64th row, which then goes to the register, and a read of
+  // that row is answered from the register in the next cycle.
+  assign hold_hit = access_valid_q && hold_valid_q && hold_tile_q == access_tile_q && hold_row_q == access_row_q;
+  assign forward = hold_hit
+                || (access_valid_q && access_tile_q == write_tile_q && access_row_q == 6'd63
+                    && write_fire && write_row_q == 6'd63);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -138,12 +205,15 @@ module wdu_tile_store (
   end
 
   // macro steering
+  assign read_busy[0] = access_valid_q && !access_tile_q && !hold_hit;
+  assign read_busy[1] = access_valid_q && access_tile_q && !hold_hit;
+
   always_comb begin
     for (int t = 0; t < 2; t++) begin
-      read_select[t] = access_valid_q && access_tile_q == t[0];
-      write_select[t] = write_fire && write_tile_q == t[0];
+      read_select[t] = read_busy[t];
+      write_select[t] = (write_direct && write_tile_q == t[0]) || (hold_drain && hold_tile_q == t[0]);
       macro_enable[t] = read_select[t] || write_select[t];
-      macro_address[t] = write_select[t] ? write_row_q : access_row_q;
+      macro_address[t] = write_select[t] ? write_address : access_row_q;
     end
   end
 
@@ -153,7 +223,7 @@ module wdu_tile_store (
     .enable     (macro_enable[0]),
     .write      (write_select[0]),
     .address    (macro_address[0]),
-    .write_data (row_data[255:0]),
+    .write_data (write_data[255:0]),
     .read_data  (read_data_lo[0])
   );
 
@@ -163,7 +233,7 @@ module wdu_tile_store (
     .enable     (macro_enable[0]),
     .write      (write_select[0]),
     .address    (macro_address[0]),
-    .write_data (row_data[511:256]),
+    .write_data (write_data[511:256]),
     .read_data  (read_data_hi[0])
   );
 
@@ -173,7 +243,7 @@ module wdu_tile_store (
     .enable     (macro_enable[1]),
     .write      (write_select[1]),
     .address    (macro_address[1]),
-    .write_data (row_data[255:0]),
+    .write_data (write_data[255:0]),
     .read_data  (read_data_lo[1])
   );
 
@@ -183,7 +253,7 @@ module wdu_tile_store (
     .enable     (macro_enable[1]),
     .write      (write_select[1]),
     .address    (macro_address[1]),
-    .write_data (row_data[511:256]),
+    .write_data (write_data[511:256]),
     .read_data  (read_data_hi[1])
   );
 
@@ -192,7 +262,7 @@ module wdu_tile_store (
     if (!response_allowed_q || reset) begin
       response_data = 512'd0;
     end else if (forward_q) begin
-      response_data = row_data;
+      response_data = hold_data_q;
     end else if (response_tile_q) begin
       response_data = {read_data_hi[1], read_data_lo[1]};
     end else begin
@@ -263,6 +333,7 @@ module wdu_tile_store (
     else if (reset) reset_seen <= 1'b1;
   end
 
+  tile_write_stall: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(row_valid && (!tile_ready_q[write_tile_q] || write_row_q >= 6'd62) && !row_ready));
   tile_port_conflict: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) (read_select & write_select) == 2'b00);
 
 endmodule
