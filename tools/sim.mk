@@ -101,3 +101,29 @@ sim: $(SIM_DIR)/files.f
 	done; \
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
+
+# the tile store alone against arrays that read in any cycle: data of every read, the drain never held by a read, and
+# 64-cycle tiles for the arrays that must get them
+TILE_UNIT_DIR  := build/tile_unit
+TILE_UNIT_RUNS := array=sample~gap=0 array=once~gap=0 array=hold~gap=0 array=late~gap=0 array=late~gap=20 \
+                  array=random~gap=0 array=random~gap=10 array=random~gap=40
+
+.PHONY: tile-store-bench
+tile-store-bench:
+	mkdir -p $(TILE_UNIT_DIR)
+	verilator --binary --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module tile_store_tb \
+	  --Mdir $(TILE_UNIT_DIR)/obj_dir -o tile_store_tb $(abspath tests/cases/tile_store_tb.sv rtl/wdu_tile_store.sv \
+	  rtl/wdu_sram_64x256.sv rtl/wdu_clock_gate.sv rtl/wdu_macro_clock_gate.sv $(SIM_MACROS) $(SIM_CELLS)) \
+	  > $(TILE_UNIT_DIR)/build.log 2>&1 || (tail -40 $(TILE_UNIT_DIR)/build.log; exit 1)
+	@status=0; \
+	for run in $(TILE_UNIT_RUNS); do \
+	  for seed in 1 2 3; do \
+	    args="+$$(echo $$run | sed 's/~/ +/g') +seed=$$seed +verilator+quiet"; \
+	    ./$(TILE_UNIT_DIR)/obj_dir/tile_store_tb $$args > $(TILE_UNIT_DIR)/run.log 2>&1; \
+	    grep -h '^array\|^ERROR\|Assertion' $(TILE_UNIT_DIR)/run.log | head -n 4; \
+	    if ! grep -q '^UNIT PASS$$' $(TILE_UNIT_DIR)/run.log || grep -q "Assertion failed\|%Error" $(TILE_UNIT_DIR)/run.log; then \
+	      echo "tile-store-bench: FAIL $$args"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
