@@ -120,14 +120,16 @@ module wdu_tile_store (
 
   // holding register
   // a held row of a tile released in the previous cycle is dropped, since
-  // the tile's next fill may be written from then on
+  // the tile's next fill may be written from then on. So is a 64th row that
+  // meets a read made together with a release in the first ready cycle; the
+  // register still answers that read.
   assign hold_live = hold_valid_q && !release_q[hold_tile_q];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       hold_valid_q <= 1'b0;
     end else if (hold_load) begin
-      hold_valid_q <= 1'b1;
+      hold_valid_q <= !(release_q[write_tile_q] && write_row_q == 6'd63);
     end else if (hold_drain || !hold_live) begin
       hold_valid_q <= 1'b0;
     end
