@@ -1,6 +1,3 @@
-// The tile store alone, against arrays that read a ready tile in any cycle.
-// Each run checks the data of every read, that the drain is never held by a
-// read, and the interval between tiles for the arrays that must get 64 cycles.
 module tile_store_tb;
 
   logic         clk = 1'b0;
@@ -44,7 +41,7 @@ module tile_store_tb;
   // row source
   // three stages as in the expansion unit: R, E1 and W move together and hold
   // while W is not taken
-  typedef enum int { ARRAY_SAMPLE, ARRAY_ONCE, ARRAY_HOLD, ARRAY_LATE, ARRAY_RANDOM } array_t;
+  typedef enum int { ARRAY_SAMPLE, ARRAY_ONCE, ARRAY_SHORT, ARRAY_HOLD, ARRAY_LATE, ARRAY_RANDOM } array_t;
 
   array_t      array_kind;
   int unsigned gap_pct;
@@ -99,6 +96,7 @@ module tile_store_tb;
   int          held = -1;
   int unsigned row_next = 0;
   int unsigned done_tiles = 0;
+  int          waiting [$];
   int          late_step = 0;
   int unsigned reads = 0;
   int unsigned expect_at [$];
@@ -153,6 +151,32 @@ module tile_store_tb;
               tile_release[held] = 1'b1;
               held = -1;
               done_tiles++;
+            end
+          end
+        end
+        // as ARRAY_SAMPLE, but every third tile is released in its first ready
+        // cycle together with a read of its 64th row, in place of that cycle's
+        // read of the tile being read
+        ARRAY_SHORT: begin
+          for (int t = 0; t < 2; t++)
+            if (tile_ready[t] && !ready_before[t]) begin
+              if ((rises[0] + rises[1]) % 3 == 1) begin
+                issue_read(t, 63);
+                tile_release[t] = 1'b1;
+              end else begin
+                waiting.push_back(t);
+              end
+            end
+          if (held < 0 && waiting.size() > 0 && ready_before[waiting[0]]) begin
+            held = waiting.pop_front();
+            row_next = 0;
+          end
+          if (held >= 0 && tile_rd_en === 1'b0) begin
+            issue_read(held, row_next);
+            row_next++;
+            if (row_next == 64) begin
+              tile_release[held] = 1'b1;
+              held = -1;
             end
           end
         end
@@ -228,6 +252,7 @@ module tile_store_tb;
     case (kind)
       "sample": array_kind = ARRAY_SAMPLE;
       "once":   array_kind = ARRAY_ONCE;
+      "short":  array_kind = ARRAY_SHORT;
       "hold":   array_kind = ARRAY_HOLD;
       "late":   array_kind = ARRAY_LATE;
       default:  array_kind = ARRAY_RANDOM;
