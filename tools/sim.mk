@@ -104,15 +104,16 @@ sim: $(SIM_DIR)/files.f
 
 # the tile store alone against arrays that read in any cycle: data of every read, the drain never held by a read, and
 # 64-cycle tiles for the arrays that must get them
-TILE_UNIT_DIR  := build/tile_unit
-TILE_UNIT_RUNS := array=sample~gap=0 array=once~gap=0 array=hold~gap=0 array=late~gap=0 array=late~gap=20 \
+TILE_UNIT_DIR  ?= build/tile_unit
+TILE_UNIT_RTL  ?= rtl/wdu_tile_store.sv
+TILE_UNIT_RUNS := array=sample~gap=0 array=once~gap=0 array=short~gap=0 array=short~gap=10 array=hold~gap=0 array=late~gap=0 array=late~gap=20 \
                   array=random~gap=0 array=random~gap=10 array=random~gap=40
 
 .PHONY: tile-store-bench
 tile-store-bench:
 	mkdir -p $(TILE_UNIT_DIR)
 	verilator --binary --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module tile_store_tb \
-	  --Mdir $(TILE_UNIT_DIR)/obj_dir -o tile_store_tb $(abspath tests/cases/tile_store_tb.sv rtl/wdu_tile_store.sv \
+	  --Mdir $(TILE_UNIT_DIR)/obj_dir -o tile_store_tb $(abspath tests/cases/tile_store_tb.sv $(TILE_UNIT_RTL) \
 	  rtl/wdu_sram_64x256.sv rtl/wdu_clock_gate.sv rtl/wdu_macro_clock_gate.sv $(SIM_MACROS) $(SIM_CELLS)) \
 	  > $(TILE_UNIT_DIR)/build.log 2>&1 || (tail -40 $(TILE_UNIT_DIR)/build.log; exit 1)
 	@status=0; \
