@@ -804,7 +804,11 @@ module wdu_tb;
   endtask
 
   // array model reading the tiles
-  typedef enum int { READER_EAGER, READER_SLOW, READER_MANUAL, READER_AT_RISE } reader_mode_t;
+  // READER_ONCE reads rows 0 to 63 from the first ready cycle and releases with
+  // row 63; READER_HOLD and READER_LATE_RELEASE hold a tile and read it in every
+  // cycle until the other tile's bit is 1
+  typedef enum int { READER_EAGER, READER_SLOW, READER_MANUAL, READER_AT_RISE, READER_ONCE, READER_HOLD,
+                     READER_LATE_RELEASE } reader_mode_t;
 
   typedef struct {
     int unsigned at;
@@ -828,6 +832,8 @@ module wdu_tb;
   bit [1:0]     reader_seen = '0;
   int unsigned  reader_idle_until = 0;
   int unsigned  reader_rise_tiles = 0;
+  bit           reader_leaving = 1'b0;
+  int unsigned  reader_late_reads = 0;
   tile_op_t     tile_ops[$];
 
   // the array acts on tile_ready as sampled at the rising edge
@@ -839,6 +845,15 @@ module wdu_tb;
   // the first cycle of tile_ready[t]: 1 now, 0 at the last rising edge
   function automatic bit ready_rose(int t);
     return tile_ready[t] === 1'b1 && !ready_sampled[t];
+  endfunction
+
+  // modes that act on the current cycle's tile_ready
+  function automatic bit reader_at_rise();
+    return reader_mode inside {READER_AT_RISE, READER_ONCE, READER_HOLD, READER_LATE_RELEASE};
+  endfunction
+
+  function automatic bit reader_holding();
+    return reader_mode inside {READER_HOLD, READER_LATE_RELEASE};
   endfunction
 
   function automatic bit reader_idle();
@@ -878,6 +893,7 @@ module wdu_tb;
       reader_held.delete();
       reader_hold_until.delete();
       reader_seen = '0;
+      reader_leaving = 1'b0;
     end
 
     if (reader_mode == READER_MANUAL) begin
@@ -890,15 +906,21 @@ module wdu_tb;
         tile_release = op.release_bits;
       end
     end else if (!clk_in_reset) begin
-      // READER_AT_RISE acts on the current cycle's tile_ready, which no real
-      // array can, so that its first read falls in the tile's first ready cycle
+      // READER_AT_RISE and the modes after it act on the current cycle's
+      // tile_ready, which no real array can, so that their first read falls
+      // in the tile's first ready cycle
       for (int t = 0; t < 2; t++) begin
-        bit seen = (reader_mode == READER_AT_RISE) ? tile_ready[t] === 1'b1 : ready_sampled[t];
+        bit seen = reader_at_rise() ? tile_ready[t] === 1'b1 : ready_sampled[t];
         if (seen && !reader_seen[t]) begin
           reader_seen[t] = 1'b1;
           reader_order.push_back(t);
         end
         if (!seen) reader_seen[t] = 1'b0;
+      end
+
+      if (reader_holding()) begin
+        holding_reader_step();
+        return;
       end
 
       if (reader_held.size() > 0 && reader_may_release(reader_hold_until[0])) begin
@@ -958,6 +980,49 @@ module wdu_tb;
       end
     end
   endtask
+
+  // rows 0 to 63 of the held tile and round again. Once the other tile's bit
+  // is 1, READER_HOLD releases the held tile and reads row 0 of the other in
+  // that cycle; READER_LATE_RELEASE reads the held tile one more cycle,
+  // releases it with a read in the next and starts on the other in the third.
+  task automatic holding_reader_step();
+    if (reader_flush) begin
+      if (reader_current >= 0 && tile_ready[reader_current] === 1'b1) tile_release[reader_current] = 1'b1;
+      reader_current = -1;
+      reader_leaving = 1'b0;
+      return;
+    end
+    if (reader_leaving) begin
+      if (holding_read(1'b1)) reader_late_reads++;
+      reader_current = -1;
+      reader_leaving = 1'b0;
+      return;
+    end
+    if (reader_current >= 0 && reader_order.size() > 0) begin
+      if (reader_mode == READER_LATE_RELEASE) begin
+        reader_leaving = 1'b1;
+      end else begin
+        if (tile_ready[reader_current] === 1'b1) tile_release[reader_current] = 1'b1;
+        reader_current = -1;
+      end
+    end
+    if (reader_current < 0 && reader_order.size() > 0) begin
+      reader_current = reader_order.pop_front();
+      reader_index = 0;
+    end
+    if (reader_current >= 0) void'(holding_read(1'b0));
+  endtask
+
+  // a read of the held tile, with its release when asked; only while its bit is 1
+  function automatic bit holding_read(bit with_release);
+    int t = reader_current;
+    if (tile_ready[t] !== 1'b1) return 1'b0;
+    tile_rd_en = 1'b1;
+    tile_rd_addr = {t[0], 6'(reader_index)};
+    reader_index = (reader_index + 1) % 64;
+    if (with_release) tile_release[t] = 1'b1;
+    return 1'b1;
+  endfunction
 
   task automatic tile_op(int unsigned at, bit en, bit [6:0] addr, bit [1:0] release_bits, int rise = -1);
     tile_op_t op;
@@ -1199,6 +1264,19 @@ module wdu_tb;
       fail($sformatf("%s: %0d tiles ready, %0d expected", what, tile_event_cycle.size() - first, last - first + 1));
   endtask
 
+  // every interval between successive rises from tile first on must be 64
+  // cycles; one line gives them all
+  task automatic check_interval_list(int unsigned first, int unsigned count, string what);
+    string list = "";
+    bit bad = 1'b0;
+    for (int unsigned i = first + 1; i < first + count && i < tile_event_cycle.size(); i++) begin
+      int unsigned interval = tile_event_cycle[i] - tile_event_cycle[i - 1];
+      list = {list, (i == first + 1) ? "" : " ", $sformatf("%0d", interval)};
+      if (interval != 64) bad = 1'b1;
+    end
+    if (bad) fail($sformatf("%s: tiles ready at intervals of %s cycles, every one 64 expected", what, list));
+  endtask
+
   // rate between the first and last tile-ready events since index first
   function automatic real tile_rate(int unsigned first, int unsigned last);
     int unsigned span = tile_event_cycle[last] - tile_event_cycle[first] -
@@ -1310,6 +1388,10 @@ module wdu_tb;
       set_enable(1'b0);
     end
     dense_tile_ends();
+
+    // arrays that read from the first ready cycle must not slow the drain
+    array_cases(READER_HOLD, 1'b1);
+    array_cases(READER_ONCE, 1'b1);
     check_regs();
   endtask
 
@@ -1413,6 +1495,86 @@ module wdu_tb;
     end
     note($sformatf("dense tile ends: %0d intervals checked, %0d of them the first after a dense tile's hand-over",
                    checked, checked_after_dense));
+  endtask
+
+  function automatic string reader_name(reader_mode_t mode);
+    case (mode)
+      READER_HOLD:         return "HOLD";
+      READER_ONCE:         return "ONCE";
+      READER_LATE_RELEASE: return "LATE-RELEASE";
+      default:             return mode.name();
+    endcase
+  endfunction
+
+  // two fills of four tiles in both buffers with ENABLE at 0, then ENABLE
+  // written 1; the scoreboard checks every read, and with check_intervals
+  // every interval between the eight tiles must be 64 cycles
+  task automatic array_case(reader_mode_t mode, int unsigned per_row, bit check_intervals);
+    string what = $sformatf("%s array, %0d-byte rows", reader_name(mode), per_row);
+    int unsigned first = tiles_ready_count;
+    int unsigned events = tile_event_cycle.size();
+    int unsigned reads = reads_checked;
+    int unsigned late_reads = reader_late_reads;
+    int unsigned first_reads = first_cycle_reads;
+    bit [15:0] read_errors = model.read_errors;
+    bit [15:0] release_errors = model.release_errors;
+    int unsigned start;
+    bit stopped = 1'b0;
+
+    reader_mode = mode;
+    send(fill_uniform(256, per_row, random_order()));
+    send(fill_uniform(256, per_row, random_order()));
+    wait_good(model.good_fills + 2);
+    if (tiles_ready_count != first) fail({what, ": drain started with ENABLE clear"});
+    set_enable(1'b1, 1'b0);
+
+    // ENABLE crosses within 300 ns, then eight tiles at 128 cycles or less
+    start = cyc;
+    while (tiles_ready_count < first + 8) begin
+      @(negedge clk);
+      if (cyc - start > 3000) begin
+        int unsigned last = (tile_event_cycle.size() > events) ? tile_event_cycle[$] : start;
+        fail($sformatf("%s: %0d of 8 tiles ready %0d cycles after ENABLE was written, none since cycle %0d: %s",
+                       what, tiles_ready_count - first, cyc - start, last,
+                       $sformatf("the drain stopped, tile_ready %b, %0d rows waiting", tile_ready, model.pending.size())));
+        stopped = 1'b1;
+        break;
+      end
+    end
+    if (check_intervals) check_interval_list(events, 8, what);
+
+    // hand-over done, the last tile read past row 63, then released
+    if (reader_holding()) begin
+      while (reader_leaving || reader_order.size() > 0) @(negedge clk);
+      wait_cycles(100);
+      reader_flush = 1'b1;
+      while (reader_current >= 0) @(negedge clk);
+      @(negedge clk);
+      reader_flush = 1'b0;
+    end
+    reader_mode = READER_EAGER;
+    wait_drained();
+    set_enable(1'b0);
+
+    note($sformatf("%s: %0d tiles, %0d reads checked%s", what, tiles_ready_count - first, reads_checked - reads,
+                   (mode == READER_LATE_RELEASE) ? $sformatf(", %0d of them in a release cycle after the other tile was ready",
+                                                             reader_late_reads - late_reads) : ""));
+    if (model.read_errors != read_errors || model.release_errors != release_errors)
+      fail($sformatf("%s: %0d read and %0d release errors counted, none expected", what,
+                     model.read_errors - read_errors, model.release_errors - release_errors));
+    if (stopped) return;
+    // the array's own reads: its first reads of tiles and its late releases
+    if (first_cycle_reads - first_reads != ((mode == READER_LATE_RELEASE) ? 1 : 8))
+      fail($sformatf("%s: %0d reads in a tile's first ready cycle, %0d expected", what, first_cycle_reads - first_reads,
+                     (mode == READER_LATE_RELEASE) ? 1 : 8));
+    if (mode == READER_LATE_RELEASE && reader_late_reads - late_reads != 7)
+      fail($sformatf("%s: %0d tiles released with a read after the other tile was ready, 7 expected", what,
+                     reader_late_reads - late_reads));
+  endtask
+
+  task automatic array_cases(reader_mode_t mode, bit check_intervals);
+    int unsigned sizes[5] = '{0, 8, 16, 24, 32};
+    foreach (sizes[i]) array_case(mode, sizes[i], check_intervals);
   endtask
 
   // 64 rows whose last row ends at byte pointer end_ptr
@@ -1803,6 +1965,12 @@ module wdu_tb;
 
     first_ready_cycles();
     reads_from_first_ready_cycle();
+
+    // reads in the release cycle as the drain comes back to the tile
+    set_enable(1'b0);
+    array_cases(READER_LATE_RELEASE, 1'b0);
+    reader_mode = READER_MANUAL;
+    check_regs();
   endtask
 
   // reads and releases from a tile's first ready cycle, each case on a fresh
