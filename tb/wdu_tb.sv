@@ -1264,17 +1264,21 @@ module wdu_tb;
       fail($sformatf("%s: %0d tiles ready, %0d expected", what, tile_event_cycle.size() - first, last - first + 1));
   endtask
 
-  // every interval between successive rises from tile first on must be 64
-  // cycles; one line gives them all
-  task automatic check_interval_list(int unsigned first, int unsigned count, string what);
+  // intervals between successive rises from tile first on
+  function automatic string interval_list(int unsigned first, int unsigned count);
     string list = "";
+    for (int unsigned i = first + 1; i < first + count && i < tile_event_cycle.size(); i++)
+      list = {list, (i == first + 1) ? "" : " ", $sformatf("%0d", tile_event_cycle[i] - tile_event_cycle[i - 1])};
+    return list;
+  endfunction
+
+  // every one of them must be 64 cycles; one line gives them all
+  task automatic check_interval_list(int unsigned first, int unsigned count, string what);
     bit bad = 1'b0;
-    for (int unsigned i = first + 1; i < first + count && i < tile_event_cycle.size(); i++) begin
-      int unsigned interval = tile_event_cycle[i] - tile_event_cycle[i - 1];
-      list = {list, (i == first + 1) ? "" : " ", $sformatf("%0d", interval)};
-      if (interval != 64) bad = 1'b1;
-    end
-    if (bad) fail($sformatf("%s: tiles ready at intervals of %s cycles, every one 64 expected", what, list));
+    for (int unsigned i = first + 1; i < first + count && i < tile_event_cycle.size(); i++)
+      if (tile_event_cycle[i] - tile_event_cycle[i - 1] != 64) bad = 1'b1;
+    if (bad) fail($sformatf("%s: tiles ready at intervals of %s cycles, every one 64 expected", what,
+                            interval_list(first, count)));
   endtask
 
   // rate between the first and last tile-ready events since index first
@@ -1559,6 +1563,9 @@ module wdu_tb;
     note($sformatf("%s: %0d tiles, %0d reads checked%s", what, tiles_ready_count - first, reads_checked - reads,
                    (mode == READER_LATE_RELEASE) ? $sformatf(", %0d of them in a release cycle after the other tile was ready",
                                                              reader_late_reads - late_reads) : ""));
+    // not checked: a read in the release cycle may delay the tile's next rise
+    if (!check_intervals && !stopped)
+      note($sformatf("%s: tiles ready at intervals of %s cycles", what, interval_list(events, 8)));
     if (model.read_errors != read_errors || model.release_errors != release_errors)
       fail($sformatf("%s: %0d read and %0d release errors counted, none expected", what,
                      model.read_errors - read_errors, model.release_errors - release_errors));
