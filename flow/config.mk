@@ -59,9 +59,10 @@ export TIMING_SDC = constraints/wdu_func.sdc
 # repair margins, derived in the specification's timing budgets. Setup repair aims 30 ps past the uncertainty,
 # since with less the faster grade's SLVT pass swaps several times as many cells. Hold repair keeps 5 ps on
 # estimated wires, global route repairs only misses (its margin is set where the Makefile runs that stage), and the
-# misses left after routing are repaired on the extracted layout with 5 ps kept for the difference from sign-off's
-# extraction.
+# misses left after routing, hold and setup, are repaired on the extracted layout with 5 ps kept for the difference
+# from sign-off's extraction.
 export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN = 5
-export POST_DETAIL_ROUTE_TCL = flow/routed_hold.tcl
+export POST_DETAIL_ROUTE_TCL = flow/routed_repair.tcl
 export ROUTED_HOLD_MARGIN = 5
+export ROUTED_SETUP_MARGIN = 5

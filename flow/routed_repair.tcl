@@ -31,22 +31,28 @@ foreach clock {clk pclk} {
 }
 uplevel #0 [list source $::env(TIMING_SDC)]
 set_propagated_clock [all_clocks]
-puts [format "routed hold: before repair, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+puts [format "routed repair: before repair, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
 # the routed clock reaches some registers later than global route estimated, so the last hold misses are
-# repaired on the extracted layout, with delay cells, and only the nets of changed cells are routed again
+# repaired on the extracted layout, with delay cells, and only the nets of changed cells are routed again. A setup
+# miss left after routing is repaired first in the same way, by sizing and threshold-voltage swaps alone, so that
+# no routed net gains a buffer.
 set margin $::env(ROUTED_HOLD_MARGIN)
-if {[worst_slack -min] < $margin} {
+set setup_margin $::env(ROUTED_SETUP_MARGIN)
+if {[worst_slack -max] < 0 || [worst_slack -min] < $margin} {
   global_route -start_incremental
   set before [snapshot]
+  if {[worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -verbose
+  }
   set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $margin -verbose
   set_dont_use $delay_cells
-  puts [format "routed hold: after repair, setup %.1f ps, hold %.1f ps (wires of changed nets estimated)" \
+  puts [format "routed repair: after repair, setup %.1f ps, hold %.1f ps (wires of changed nets estimated)" \
     [worst_slack -max] [worst_slack -min]]
   legalize $before
   set nets [touched_nets $before]
-  puts "routed hold: [llength $nets] nets routed again"
+  puts "routed repair: [llength $nets] nets routed again"
   route_changes $nets $::env(REPORTS_DIR)/5_route_hold_drc.rpt
 }
