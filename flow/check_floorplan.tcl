@@ -37,7 +37,8 @@ foreach {name box} [list die $die core $core] {
 }
 
 # starting utilization, CORE_UTILIZATION of the flow settings: every instance after the scan swap and the
-# taps, macros included, over the core
+# taps, macros included, over the core. Once the outline is frozen with the RTL, a later netlist keeps that
+# outline and only its utilization moves, so the die is held to the frozen outline instead.
 if {$stage eq "floorplan"} {
   set area 0
   foreach inst [$block getInsts] {
@@ -46,7 +47,14 @@ if {$stage eq "floorplan"} {
   }
   set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
   puts [format "starting utilization %.2f %%" $utilization]
-  if {abs($utilization - $setting(CORE_UTILIZATION)) > 0.5} {
+  if {[info exists setting(FROZEN_DIE_AREA)]} {
+    lassign $setting(FROZEN_DIE_AREA) frozen_width frozen_height
+    set width [expr {[$die dx] / double($dbu)}]
+    set height [expr {[$die dy] / double($dbu)}]
+    if {abs($width - $frozen_width) > 0.001 || abs($height - $frozen_height) > 0.001} {
+      fail "die $width x $height um is not the frozen outline $frozen_width x $frozen_height um"
+    }
+  } elseif {abs($utilization - $setting(CORE_UTILIZATION)) > 0.5} {
     fail "starting utilization $utilization % is not $setting(CORE_UTILIZATION) +- 0.5"
   }
 }
