@@ -105,6 +105,19 @@ foreach {name width} {u_bitmap0 10 u_bitmap1 10 u_tile0_lo 8} {
   }
 }
 
+# and a strip of 4 um west of the tile column, against the write multiplexers
+set edge [[$macro(u_tile0_lo) getBBox] xMin]
+set found 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage isSoft] && [$box xMax] == $edge && [$box dx] >= 4 * $dbu} {
+    set found 1
+  }
+}
+if {!$found} {
+  fail "no soft blockage of 4 um west of the tile column"
+}
+
 # pins by interface
 source flow/band.tcl
 foreach bterm [$block getBTerms] {

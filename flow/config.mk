@@ -35,7 +35,7 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = flow/spares.tcl
+export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 # a density below the default leaves the router room beside the macro pin edges
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1

@@ -54,6 +54,11 @@ soft_blockage $buffer1_right $core_bottom [expr {$buffer1_right + 13.0}] $core_t
 set tile_right [expr {$tile_left + $tile_width}]
 soft_blockage $tile_right $core_bottom [expr {$tile_right + 8.0}] $core_top
 
+# the tile store's write multiplexers gathered against the west side of the tile column, where every horizontal
+# route onto the column must change to M6, and global route overflowed there (77 to 91 tracks in all, with the
+# holding register), so the last 4 um before the column are kept free as well
+soft_blockage [expr {$tile_left - 4.0}] $core_bottom $tile_left $core_top
+
 # activation pins across the band
 set die_height [expr {[[$block getDieArea] dy] / double($dbu)}]
 set act_bits 544

@@ -1,0 +1,2 @@
+source flow/tile_write.tcl
+source flow/spares.tcl
