@@ -202,18 +202,20 @@ at 32 value bytes per cycle above that (0.667 rows per cycle at 75%, 0.5 at 100%
 next, and from one tile to the next, costs no cycle when the next fill is in its buffer and the next tile is free. An
 array that samples ``tile_ready`` at each rising edge, requests a tile's rows one per cycle from the cycle after it
 has seen the tile's bit at 1, and releases the tile with its last read, does not slow the drain, and at one row per
-cycle a tile becomes ready every 64 cycles. The port budgets allow no faster reaction to ``tile_ready``.
+cycle a tile becomes ready every 64 cycles. The port budgets allow no faster reaction to ``tile_ready``. An array
+that reads from the first cycle of the bit, in the same way, and an array that reads its tile in every cycle until
+the other tile's bit is 1 and then releases it, also get a tile every 64 cycles.
 ``STATUS.BUSY`` is 1 while any row or value word is inside the unit between the buffers and the tile store.
 
 Tile read port
 --------------
 
-``tile_ready[t]`` rises one cycle before the 64th row of tile ``t`` can be written, which at full rate is the cycle
-of the 63rd row's write. It stays 1 until the array releases the tile by a cycle with ``tile_release[t]`` at 1, and
-is 0 from the cycle after the release. The next 64 rows of the row stream are then written into that tile. From a
-release to the next rise of the same bit there are at least 63 cycles, or 64 when a read of the tile is requested in
-the cycle of the release. A release of a tile whose ``tile_ready`` bit is 0 is ignored, increments ``RELEASE_ERRORS``
-and sets ``STATUS.RELEASE_ERR``.
+``tile_ready[t]`` rises one cycle before the 64th row of tile ``t`` is written, which at full rate is the cycle of the
+63rd row's write. It stays 1 until the array releases the tile by a cycle with ``tile_release[t]`` at 1, and is 0 from
+the cycle after the release. The next 64 rows of the row stream are then written into that tile. From a release to the
+next rise of the same bit there are at least 63 cycles. A read of the tile requested in the cycle of the release can
+delay the next rise by one cycle, to the cycle of the 64th row's write. A release of a tile whose ``tile_ready`` bit
+is 0 is ignored, increments ``RELEASE_ERRORS`` and sets ``STATUS.RELEASE_ERR``.
 
 A read is requested by a cycle with ``tile_rd_en`` at 1 and the tile and row on ``tile_rd_addr``. For a request in
 cycle ``n``, ``tile_rd_valid`` is 1 in cycle ``n + 3`` with the row on ``tile_rd_data``. A request can be made in
@@ -223,10 +225,8 @@ every cycle, and responses come in request order. ``tile_rd_valid`` is 0 in ever
 Whether a read is allowed depends on ``tile_ready`` in the cycle of the request:
 
 * ``tile_ready[t]`` is 1: the row is returned. This includes a read in the same cycle as the release of the tile,
-  which is served from the tile before any later row is written into it, and a read in the first cycle of
-  ``tile_ready[t]``. Such a read holds the 64th row's write until a cycle in which no read of the tile reaches the
-  memory, and the drain waits for it. An array that reads the tile in every cycle from its first ready cycle therefore
-  stops the drain for as long as it reads, and must not keep reading the tile while it waits for the other one.
+  which is served from the tile before any later row is written into it, a read in the first cycle of
+  ``tile_ready[t]``, and reads in every cycle. No read holds the drain.
 * ``tile_ready[t]`` is 0: the response is a row of zeros, with ``tile_rd_valid`` at 1, ``READ_ERRORS`` is
   incremented and ``STATUS.READ_ERR`` is set. The request never reaches the tile's memory.
 

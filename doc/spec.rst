@@ -118,22 +118,30 @@ so that the whole value queue stands ahead of the rows. At 50% mean density the 
 use, so without this start the queue would hold only the two or three words that the bitmap pipeline's extra cycle
 gives it, and a run of rows above 32 bytes would stall R.
 
-A row whose W stage cannot write holds R, E1 and E2 through their clock gates. Two things hold W: a write tile that
-the array has not yet released, and a read of the write tile in its macro cycle. Neither holds the 62nd to 64th rows
-of a tile before the tile is marked ready, so the row in the realign output register can be written exactly two
-cycles later once the 62nd row has reached W. The tile is marked ready when that row is its 64th, so ``tile_ready``
-rises one cycle before the 64th write. The array samples ``tile_ready`` at a clock edge and reads in the next cycle
-at the earliest, the cycle of the 64th write. A read takes one cycle to reach the macros, so the array's first read
-of a tile reaches them in the cycle after the 64th write, and its last read, made together with the release, reaches
-them before the drain comes back to that tile. Each tile's macros then carry 64 writes and 64 reads in every 128
-cycles with no idle cycle, which is what one row per cycle needs.
+A row whose W stage cannot write holds R, E1 and E2 through their clock gates. Only a write tile that the array has
+not yet released holds W, and it does not hold the 62nd to 64th rows of a tile that is already marked ready. The
+row in the realign output register is therefore written exactly two cycles later once the 62nd row has reached W.
+The tile is marked ready when that row is its 64th, so ``tile_ready`` rises one cycle before the 64th write. The
+array samples ``tile_ready`` at a clock edge and reads in the next cycle at the earliest, the cycle of the 64th
+write. A read takes one cycle to reach the macros, so the array's first read of a tile reaches them in the cycle
+after the 64th write, and its last read, made together with the release, reaches them before the drain comes back
+to that tile. Each tile's macros then carry 64 writes and 64 reads in every 128 cycles with no idle cycle, which is
+what one row per cycle needs.
 
-A read made in the first ready cycle, which an array that samples ``tile_ready`` does not make, is still served. It
-reaches the macros together with the 64th row, and the row waits in W until a cycle in which no read of the tile
-reaches the macros. While reads of the tile continue in every cycle, the row waits and the drain waits behind it. A
-read of the 64th row while it waits is answered from W (``forward_q``), which holds the row until that response has
-been taken. A read requested together with the release of a tile likewise holds the first write into that tile after
-the release for one cycle.
+A read that reaches a tile's macros in the cycle in which W writes that tile sends W's row to a one-row holding
+register (``hold_data_q``, with its tile and row), so the drain goes on. This happens to the 64th row when the array
+reads from the first ready cycle, which an array that samples ``tile_ready`` does not do, and to the first row of a
+fill when a read requested together with the tile's release reaches the macros as the drain comes back to the tile.
+The register writes its row into the macros in the first cycle in which its tile is not read and W writes no row into
+the macros itself, and it can take W's row in the same cycle. A read of the held row is answered from the register
+(``forward_q``) and leaves the macros free for that write. A held row that has not been written is dropped in the
+cycle after its tile's release, because the tile's next fill may be written from then on. For the same reason a 64th
+row that meets a read made together with the tile's release in its first ready cycle goes to the register only to
+answer that read, and is never written. One read reaches the macros per cycle, so a row that meets a read of one tile
+can always be written while the register drains into the other. The only case with two rows for one tile's macros is a
+held row of the write tile through the tile's last writes. A read in the first ready cycle would then meet the 64th
+row with the register full, so in that case ``tile_ready`` rises with the 64th write instead. W waits for the register
+in no other case, and an assertion in the RTL fails if it does.
 
 The value queue depth ``VQ_DEPTH`` is the sizing parameter of the block (6 to 8 entries). It is set at the first
 synthesis to the value whose cell count is nearest the planned 48,000. Synthesis gave 24,709, 25,471 and 25,943
@@ -183,10 +191,9 @@ derate and every figure that rests on them is an estimate. The project models ea
 model, because the kit ships only an empty model of the 64x256 macro and its other models OR their writes.
 
 A buffer is written only while it is being filled and read only while it drains. A tile's macros are written only
-while the tile is being filled. A read of a tile that is not ready never reaches its macros. A read that reaches a
-tile's macros holds any write into that tile in the same cycle, so no macro sees a read and a write in one cycle.
-This delays the first row written into a tile after a read requested with its release, and the 64th row after a read
-made in the first ready cycle.
+while the tile is being filled, or by the holding register. A read of a tile that is not ready never reaches its
+macros. A row that would be written into a tile's macros in the cycle in which a read reaches them goes to the
+holding register instead, so no macro sees a read and a write in one cycle.
 
 Macro clock gating
 ~~~~~~~~~~~~~~~~~~
