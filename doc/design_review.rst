@@ -422,11 +422,12 @@ cycle of a tile, scan shift in traffic, 75% and 100% density and A1's RTL patch 
        that reads the tile in every cycle from that cycle and releases it only once the other tile is ready stops
        the drain for good, since the other tile then never fills. Release 1.7 had no such case.
      - moderate
-     - None in the RTL. Only an array that reads on its own schedule can make the first read in that cycle, and the
-       interface tells such an array to leave a cycle without a read of the tile before it waits for the other one.
-       A 512-bit register that takes the waiting row off W would remove the case, at about 1,500 cells beside the
-       tile pins.
-     - Interface, Tile read port; the review's scratch simulation only
+     - Mended in release 1.9. A row that meets a read of its tile at the macros goes to a one-row holding register,
+       which writes it back when the tile's macros are free, and a read of the held row is answered from the
+       register. No read holds W (review of release 1.9).
+     - Tileport and density runs of the testbench: an array that holds a tile and reads it in every cycle until the
+       other is ready, and one that reads each row once from the first ready cycle, every tile 64 cycles apart;
+       ``make tile-store-bench``
    * - RV-11
      - The integration notes still called a read or release in the first ready cycle a protocol error.
      - minor
@@ -438,3 +439,41 @@ cycle of a tile, scan shift in traffic, 75% and 100% density and A1's RTL patch 
      - minor
      - Both say that the next 64 rows of the row stream, or the first row written after the release, go there.
      - Interface, Tile read port; specification, Memories
+
+Release 1.9
+-----------
+
+The holding register of release 1.9 (specification, Pipeline, and interface, Tile read port) was reviewed once after
+it was written, from the requirements, the plans, the interface and the change, by working cases through the RTL
+cycle by cycle. The review ran the unit bench of the tile store (``make tile-store-bench``), directed and random
+arrays of its own (about 343,000 responses checked, 2,650 of them answered from the register, 556 ``clk`` resets),
+and a bounded formal check of a copy reduced to 8 rows of 8 bits, in which the macros are behavioural memories and
+the row stream, reads, releases and resets are free. It found HR-1 and HR-2. With HR-1 mended, the formal check found
+no failure up to depth 46, where it was stopped, so it is not a proof. The arrays of the review read no tile whose bit
+was 0, so the zero response was not exercised there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - HR-1
+     - A release in a tile's first ready cycle together with a read of that tile sent the tile's 64th row to the
+       register as a live row. At full rate the register never drained it, and a read of row 63 of the tile's next
+       fill was answered with it.
+     - serious
+     - A 64th row that meets a read made with its tile's release is loaded to answer that read only, and is never
+       written.
+     - ``make tile-store-bench``, array ``short``, which fails on the change as first written (``06a86ae``)
+   * - HR-2
+     - The interface promised at least 64 cycles from a release with a read to the next rise of the tile. When that
+       read is answered from the register, W writes the first row of the next fill directly and the tile rises 63
+       cycles after the release.
+     - minor
+     - The interface gives at least 63 cycles, and says that a read in the release cycle can delay the rise by one
+       cycle.
+     - Interface, Tile read port; the testbench's bound of 63 cycles

@@ -89,9 +89,9 @@ cycles. The array schedule may rely on both numbers.
 
 The array samples ``tile_ready`` and reads a tile from the cycle after it has seen the tile's bit at 1, as its 365 ps
 budgets require. An array that reads one row per cycle and releases each tile with its last read gets a tile every 64
-cycles up to 50% density. A read in the cycle in which the bit rises is also served, but it holds the tile's 64th row
-until a cycle in which the tile is not read, so an array that reads on its own schedule must not read a tile in every
-cycle from its first ready cycle while it waits for the other tile.
+cycles up to 50% density. Reads in any cycle in which the tile's bit is 1, the cycle in which it rises included, are
+served and never hold the drain. A read requested together with a release can delay the tile's next rise by one
+cycle (interface, Tile read port).
 
 Power
 -----
@@ -422,21 +422,22 @@ project's own checks and the figures, and later commits of a release change only
 RTL changes since the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL was frozen at commit ``535f339`` for releases 1.0 to 1.2. Three later changes each had a reason from a
-report: the assertions are judged after a first reset cycle (``228e0fb``, netlist unchanged), the expansion unit's
-shift flags are declared packed so that sign-off's reader pairs their lanes (``8878101``), and the ingress beat
-register is gated on ``ready_q``. Release 1.3 changed the RTL for the power goal, with the macro and register block
-gates (``7b9123d``) and the ``presetn`` reset select (``dcdfd7e``). Release 1.4 drives the revision field from tie
-cells (``b0a8872``), after which ``ID`` still reads 0x5744_0001. Release 1.7 (``00b27f6``, ``0909ab3``) starts a
-fill's drain only with its first bitmap read, holds ``ENABLE`` at 0 in the ``clk`` domain while ``presetn`` is
-asserted, disarms the design's assertions in test mode, makes a tile ready with its 64th write at full rate, and
-holds the first row of a drain that starts from an empty bitmap queue until the value stream stops reading. Release
-1.8 (``4849571``, ``6f8a154``, ``ccd703e``) makes a tile ready one cycle before its 64th write and answers a read of
-that row made in the first ready cycle from the write stage. A1's changes are patches in ``eco/a1`` that make applies
-to copies, so ``rtl/`` holds A0. The x-check and scan benches and the model stay as locked and pass unchanged on A0.
-The testbench gained the tests of releases 1.7 and 1.8, its array samples ``tile_ready``, and its bound on a tile's
-ready time after its release follows the interface (63 cycles). The outline is frozen at a core of 179.280 x 210.600
-um and a die of 183.384 x 214.920 um.
+The RTL was frozen at commit ``535f339`` for releases 1.0 to 1.2. Three later changes each had a reason from a report:
+the assertions are judged after a first reset cycle (``228e0fb``, netlist unchanged), the expansion unit's shift flags
+are declared packed so that sign-off's reader pairs their lanes (``8878101``), and the ingress beat register is gated
+on ``ready_q``. Release 1.3 changed the RTL for the power goal, with the macro and register block gates (``7b9123d``)
+and the ``presetn`` reset select (``dcdfd7e``). Release 1.4 drives the revision field from tie cells (``b0a8872``),
+after which ``ID`` still reads 0x5744_0001. Release 1.7 (``00b27f6``, ``0909ab3``) starts a fill's drain only with its
+first bitmap read, holds ``ENABLE`` at 0 in the ``clk`` domain while ``presetn`` is asserted, disarms the design's
+assertions in test mode, makes a tile ready with its 64th write at full rate, and holds the first row of a drain that
+starts from an empty bitmap queue until the value stream stops reading. Release 1.8 (``4849571``, ``6f8a154``,
+``ccd703e``) makes a tile ready one cycle before its 64th write and answers a read of that row made in the first ready
+cycle from the write stage. Release 1.9 (``06a86ae``, ``44a902e``) sends a row that meets a read of its tile at the
+macros to a one-row holding register, so no read holds the drain. A1's changes are patches in ``eco/a1`` that make
+applies to copies, so ``rtl/`` holds A0. The x-check and scan benches and the model stay as locked and pass unchanged
+on A0. The testbench gained the tests of releases 1.7 to 1.9, its array samples ``tile_ready``, and its bound on a
+tile's ready time after its release follows the interface (63 cycles). The outline is frozen at a core of 179.280 x
+210.600 um and a die of 183.384 x 214.920 um.
 
 A new A1 patch
 ~~~~~~~~~~~~~~
@@ -452,4 +453,5 @@ A1's sign-off. A new tapeout database
 gates and nets and the wiring layers of each tap from the new tapeout DEF, choose spares near them, write the list,
 then run ``make metal-digest`` (and ``GRADE=1g25``) to write the digest from the new start layout, and commit the
 two together. ``make metal-guard`` runs the stage's check alone, and sign-off's fault entry ``start_gate_moved``
-shows it stopping on a start layout with one gate moved by a site.
+shows it stopping on a start layout with one gate moved by a site. The lists and digests of release 1.8's tapeout
+databases are kept in ``eco/a1/release_1_8``, outside the build, and run at commit ``d259d90``.
