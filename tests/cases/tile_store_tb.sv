@@ -243,8 +243,8 @@ module tile_store_tb;
 
   initial begin
     string kind;
-    int unsigned seed = 1;
-    int unsigned cycles = 20000;
+    automatic int unsigned seed = 1;
+    automatic int unsigned cycles = 20000;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     if (!$value$plusargs("array=%s", kind)) kind = "random";
@@ -262,7 +262,7 @@ module tile_store_tb;
     repeat (cycles) @(posedge clk);
     begin
       int unsigned intervals [int unsigned];
-      string text = "";
+      automatic string text = "";
       for (int i = 1; i < rise_cycle.size(); i++) intervals[rise_cycle[i] - rise_cycle[i - 1]]++;
       foreach (intervals[k]) text = {text, $sformatf(" %0d:%0d", k, intervals[k])};
       $display("array %s gap %0d%%: %0d tiles, %0d rows, %0d reads checked, intervals%s", kind, gap_pct,
