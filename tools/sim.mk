@@ -112,18 +112,18 @@ TILE_UNIT_RUNS := array=sample~gap=0 array=once~gap=0 array=short~gap=0 array=sh
 .PHONY: tile-store-bench
 tile-store-bench:
 	mkdir -p $(TILE_UNIT_DIR)
-	verilator --binary --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module tile_store_tb \
-	  --Mdir $(TILE_UNIT_DIR)/obj_dir -o tile_store_tb $(abspath tests/cases/tile_store_tb.sv $(TILE_UNIT_RTL) \
-	  rtl/wdu_sram_64x256.sv rtl/wdu_clock_gate.sv rtl/wdu_macro_clock_gate.sv $(SIM_MACROS) $(SIM_CELLS)) \
-	  > $(TILE_UNIT_DIR)/build.log 2>&1 || (tail -40 $(TILE_UNIT_DIR)/build.log; exit 1)
+	printf '%s\n' $(abspath tests/cases/tile_store_tb.sv $(TILE_UNIT_RTL) rtl/wdu_sram_64x256.sv rtl/wdu_clock_gate.sv \
+	  rtl/wdu_macro_clock_gate.sv $(SIM_MACROS) $(SIM_CELLS)) > $(TILE_UNIT_DIR)/files.f
 	@status=0; \
 	for run in $(TILE_UNIT_RUNS); do \
 	  for seed in 1 2 3; do \
-	    args="+$$(echo $$run | sed 's/~/ +/g') +seed=$$seed +verilator+quiet"; \
-	    ./$(TILE_UNIT_DIR)/obj_dir/tile_store_tb $$args > $(TILE_UNIT_DIR)/run.log 2>&1; \
-	    grep -h '^array\|^ERROR\|Assertion' $(TILE_UNIT_DIR)/run.log | head -n 4; \
-	    if ! grep -q '^UNIT PASS$$' $(TILE_UNIT_DIR)/run.log || grep -q "Assertion failed\|%Error" $(TILE_UNIT_DIR)/run.log; then \
-	      echo "tile-store-bench: FAIL $$args"; status=1; \
+	    args="+$$(echo $$run | sed 's/~/ +/g')"; \
+	    poppy sim -f $(TILE_UNIT_DIR)/files.f --top tile_store_tb --seed $$seed --threads 1 --build-threads $(THREADS) \
+	      $$args +seed=$$seed > $(TILE_UNIT_DIR)/run.log 2>&1; \
+	    exit_status=$$?; \
+	    grep -h '^array\|^ERROR' $(TILE_UNIT_DIR)/run.log | head -n 4; \
+	    if [ $$exit_status -ne 0 ] || ! grep -q '^UNIT PASS$$' $(TILE_UNIT_DIR)/run.log; then \
+	      echo "tile-store-bench: FAIL $$args +seed=$$seed, exit $$exit_status"; status=1; \
 	    fi; \
 	  done; \
 	done; \
