@@ -101,7 +101,7 @@ a1-checks: a1-src eco-kit
 
 # the test command, which stops at the first step that fails. The faster grade is placed and given the early
 # sign-off too.
-CI_STEPS = signoff-bench a1-checks synth floorplan place check-floorplan equivalence early $(addprefix placed-,$(GRADES))
+CI_STEPS = signoff-bench tile-store-bench a1-checks synth floorplan place check-floorplan equivalence early $(addprefix placed-,$(GRADES))
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
