@@ -31,8 +31,13 @@ puts [format "eco: before repair, setup %.1f ps, hold %.1f ps" [worst_slack -max
 global_route -start_incremental
 set before [snapshot]
 
-# slew, load, setup and hold
+# slew, load, setup and hold. The mode holds scan_en and scan_mode constant, and the timer then gives their trees
+# no slew, while sign-off checks it (0.34 ns against 0.32 on the scan enable tree of the 1.25 GHz ECO), so their
+# design rules are repaired with the constants lifted.
+set constant_ports [get_ports {scan_en scan_mode}]
+unset_case_analysis $constant_ports
 repair_design
+set_case_analysis [expr {$::env(ECO_MODE) eq "shift" ? 1 : 0}] $constant_ports
 set setup_margin $::env(ECO_SETUP_MARGIN)
 for {set round 0} {$round < $::env(ECO_SETUP_ROUNDS) && [worst_slack -max] < $setup_margin} {incr round} {
   repair_timing -setup -setup_margin $setup_margin
