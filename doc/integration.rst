@@ -102,8 +102,9 @@ whole block. Signals use M1 to M7 only. The block's own static drop limit is 2% 
 pins held at the nominal supply, and the drop of the cluster grid above the pins adds to that figure. The README
 gives the measured drop.
 
-At the workload at SS the block draws 60.64 mW at 1.1 GHz and 61.23 mW at 1.25 GHz, the A0 ECO layouts that are
-handed off 61.00 and 61.59 mW, and A1 61.01 and 61.60 mW, about 97 and 98 mA from the 0.63 V supply (run R38). The
+At the workload at SS the block draws 60.83 mW at 1.1 GHz and 61.57 mW at 1.25 GHz, the A0 ECO layouts that are
+handed off 61.20 and 61.95 mW, and A1 61.21 and 61.96 mW, about 97 and 98 mA from the 0.63 V supply (runs R40 and
+R41). The
 macros take 48.3 mW of it, of which
 40 mW is the fixed figure of the specification for the ten instances; their clocks run only in the cycles that
 access them. The figures of the next paragraph are those of the sizing case, with every macro clocked in every
@@ -147,7 +148,7 @@ figures in ``build/handoff/check.txt``, which is written only when all of them p
 ``make handoff GRADE=1g25`` writes the views of the 1.25 GHz grade's ECO layout into ``build/handoff_1g25/`` in the
 same way. ``make handoff-a1`` writes revision A1's views from its patched layout into ``build/handoff_a1/``, and
 ``build/handoff_a1_1g25/`` with ``GRADE=1g25``, building the metal patch first where it is missing. The figures
-below are those of the layouts of run R38, A0's ECO layouts and A1's patched ones. Each set took about a minute, one
+below are those of the layouts of runs R40 (1.1 GHz) and R41 (1.25 GHz), A0's ECO layouts and A1's patched ones. Each set took about a minute, one
 four-thread session at a time.
 
 .. list-table::
@@ -183,8 +184,8 @@ four-thread session at a time.
      - The port-budget procedures, replaced by their results
 
 The GDS is checked against the DEF that sign-off reads. It must have the single top cell ``wdu``, the DEF's outline
-(183.384 x 214.920 um) and, master by master, the DEF's placed cells (122,177 of 173 masters at 1.1 GHz, 122,055
-of 248 at 1.25 GHz, in both revisions). The DEF must in turn
+(183.384 x 214.920 um) and, master by master, the DEF's placed cells (124,337 of 178 masters at 1.1 GHz, 124,815
+of 249 at 1.25 GHz, in both revisions). The DEF must in turn
 have the database's instance count and die area.
 
 The abstract has the full outline, the 1,992 signal pins (904 shapes on M4 at the west and east edges, 544 each on M5
@@ -200,8 +201,8 @@ The timing models are written from the functional constraints as ``write_sdc`` g
 ``set_driving_cell`` lines, because ``write_timing_model`` counts an input's driving cell into every arc, the clock
 port's included. The constraints' derates (5% for on-chip variation, 10% on the macros) are in force. They enter the
 setup and hold checks and the minimum periods, so the cluster must not derate these again. At SS the first entry of
-the ``dma_valid`` setup check is 4.3 ps and that of its hold check 174.1 ps in A0 (4.3 and 175.1 ps in A1), and
--56.5 and 180.4 ps at 1.25 GHz (-57.0 and 181.0 ps in A1). Each corner is written in a session that has
+the ``dma_valid`` setup check is 9.7 ps and that of its hold check 175.0 ps in A0 (9.4 and 175.3 ps in A1), and
+-57.5 and 194.7 ps at 1.25 GHz (-57.6 and 195.0 ps in A1). Each corner is written in a session that has
 loaded only that corner's libraries. A model written from an earlier layout with both SS and FF loaded took the SS
 minimum period of ``clk`` at FF (890.4 ps for 484.1 ps), though its clock-to-output arcs were right. Each model contains the following.
 
@@ -236,65 +237,65 @@ estimates.
      - ``clk`` minimum period
      - ``pclk`` minimum period
    * - SS, 1.1 GHz, A0
-     - 254.9 ps
-     - 829.5 ps
-     - 877.0 ps (estimate)
-     - 877.3 ps (estimate)
+     - 247.2 ps
+     - 585.1 ps
+     - 864.6 ps (estimate)
+     - 704.3 ps (estimate)
    * - TT, 1.1 GHz, A0
-     - 182.6 ps
-     - 564.3 ps
-     - 629.0 ps
-     - 599.6 ps
+     - 175.6 ps
+     - 423.6 ps
+     - 616.2 ps
+     - 481.6 ps
    * - FF, 1.1 GHz, A0
-     - 140.9 ps
-     - 416.1 ps
-     - 490.7 ps (estimate)
-     - 445.7 ps (estimate)
+     - 133.6 ps
+     - 338.5 ps
+     - 487.7 ps (estimate)
+     - 358.0 ps (estimate)
    * - SS, 1.1 GHz, A1
-     - 255.9 ps
-     - 835.0 ps
-     - 877.1 ps (estimate)
-     - 925.7 ps (estimate)
+     - 248.7 ps
+     - 585.1 ps
+     - 864.6 ps (estimate)
+     - 705.5 ps (estimate)
    * - TT, 1.1 GHz, A1
-     - 183.2 ps
-     - 567.7 ps
-     - 629.0 ps
-     - 632.4 ps
+     - 175.8 ps
+     - 423.8 ps
+     - 616.3 ps
+     - 482.5 ps
    * - FF, 1.1 GHz, A1
-     - 141.4 ps
-     - 418.4 ps
-     - 490.7 ps (estimate)
-     - 466.1 ps (estimate)
+     - 133.8 ps
+     - 338.7 ps
+     - 487.7 ps (estimate)
+     - 358.7 ps (estimate)
    * - SS, 1.25 GHz, A0
-     - 260.3 ps
-     - 542.5 ps
-     - 773.9 ps (estimate)
-     - 697.6 ps (estimate)
+     - 298.8 ps
+     - 564.4 ps
+     - 789.4 ps (estimate)
+     - 808.0 ps (estimate)
    * - TT, 1.25 GHz, A0
-     - 186.5 ps
-     - 382.4 ps
-     - 566.0 ps
-     - 479.0 ps
+     - 212.2 ps
+     - 417.6 ps
+     - 570.5 ps
+     - 551.0 ps
    * - FF, 1.25 GHz, A0
-     - 144.1 ps
-     - 300.9 ps
-     - 457.3 ps (estimate)
-     - 355.7 ps (estimate)
+     - 162.2 ps
+     - 335.6 ps
+     - 459.0 ps (estimate)
+     - 409.0 ps (estimate)
    * - SS, 1.25 GHz, A1
-     - 261.8 ps
-     - 543.0 ps
-     - 773.9 ps (estimate)
-     - 698.9 ps (estimate)
+     - 300.7 ps
+     - 571.1 ps
+     - 789.3 ps (estimate)
+     - 819.8 ps (estimate)
    * - TT, 1.25 GHz, A1
-     - 187.6 ps
-     - 382.4 ps
-     - 566.2 ps
-     - 479.9 ps
+     - 213.4 ps
+     - 417.6 ps
+     - 570.5 ps
+     - 558.5 ps
    * - FF, 1.25 GHz, A1
-     - 144.6 ps
-     - 300.9 ps
-     - 457.4 ps (estimate)
-     - 356.3 ps (estimate)
+     - 163.1 ps
+     - 335.7 ps
+     - 459.0 ps (estimate)
+     - 414.1 ps (estimate)
 
 The check reads the three models back with ``read_liberty``. Their pins must equal the database's ports, and each of
 the four figures above must grow from FF to TT to SS, which the mixed-corner model above fails.
@@ -336,29 +337,29 @@ own constraints. These slacks only compare the two files, since sign-off judges 
      - Worst setup slack at SS
      - Worst hold slack at SS
    * - func, 1.1 GHz, A0
-     - 32.02 ps
-     - 26.95 ps
+     - 44.45 ps
+     - 25.87 ps
    * - shift, 1.1 GHz, A0
-     - 4015.37 ps
-     - 26.95 ps
+     - 4251.63 ps
+     - 25.87 ps
    * - func, 1.1 GHz, A1
-     - 31.96 ps
-     - 26.95 ps
+     - 44.45 ps
+     - 25.87 ps
    * - shift, 1.1 GHz, A1
-     - 4011.37 ps
-     - 26.95 ps
+     - 4251.61 ps
+     - 25.87 ps
    * - func, 1.25 GHz, A0
-     - 24.91 ps
-     - 28.24 ps
+     - 10.57 ps
+     - 30.63 ps
    * - shift, 1.25 GHz, A0
-     - 4154.38 ps
-     - 28.24 ps
+     - 4141.18 ps
+     - 30.63 ps
    * - func, 1.25 GHz, A1
-     - 23.44 ps
-     - 28.24 ps
+     - 10.75 ps
+     - 30.63 ps
    * - shift, 1.25 GHz, A1
-     - 4153.41 ps
-     - 28.24 ps
+     - 4131.44 ps
+     - 30.63 ps
 
 Not checked: the GDS against the database other than through the DEF, the parasitic values against another
 extractor, and the timing models against flat timing of a cluster, since no cluster exists yet.
@@ -418,6 +419,11 @@ project's own checks and the figures, and later commits of a release change only
      - A tile becomes ready one cycle before its 64th write, so an array that samples ``tile_ready``, as the port
        budgets require, gets a tile every 64 cycles. New layouts of both grades with their ECOs, and A1's lists
        written again.
+   * - 1.9
+     - R40, ``e4b4a08``, and R41, ``c6cb354``
+     - A row that meets a read of its tile goes to a one-row holding register, so no read of a ready tile holds the
+       drain, and an array that reads from the first ready cycle also gets a tile every 64 cycles. The kit-update
+       ECO repairs the scan enable tree. New layouts of both grades with their ECOs, and A1's lists written again.
 
 RTL changes since the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
