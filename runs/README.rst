@@ -369,3 +369,33 @@ Overflow is global-route overflow in tracks. A record of each run that decided s
      - 0
      - 183.4 x 214.9
      - ``r38_release_1_8``
+   * - R39
+     - nine placements of the holding register in both grades to GDS, judged at global route and after routing
+     - +50.0; +19.1 at 1.25 GHz (flow's extraction, last build)
+     -
+     - +1.4; +2.7 at 1.25 GHz before the routed repair
+     - 64 tracks, 56 at 1.25 GHz (last build)
+     - 0
+     - 183.4 x 214.9
+     - ``r39_holding_register_layout``
+   * - R40
+     - release 1.9: holding register in the tile store, both revisions of both grades to GDS, ECO and metal patch
+       with A1's lists written again, whole sign-off of six configurations with record; the 1.25 GHz ECO and A1
+       failed the electrical check on a scan enable net
+     - +56.9, +52.4 ECO, +52.4 A1; +20.0 at 1.25 GHz
+     - 0
+     - +6.2, +6.3 ECO, +6.3 A1; +7.7 at 1.25 GHz
+     - 64 tracks, 56 at 1.25 GHz
+     - 0
+     - 183.4 x 214.9
+     - ``r40_release_1_9``
+   * - R41
+     - release 1.9 at 1.25 GHz with the ECO's repair of the scan enable tree: ECO and A1 rebuilt, sign-off of the
+       three 1.25 GHz configurations with record
+     - +20.0, +15.8 ECO, +15.9 A1
+     - 0
+     - +7.7, +9.0 ECO, +8.5 A1
+     - 56 tracks
+     - 0
+     - 183.4 x 214.9
+     - ``r40_release_1_9``
