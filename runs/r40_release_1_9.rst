@@ -36,7 +36,7 @@ one that releases a tile with a read one cycle after the other is ready. On rele
    BENCH FAIL [density] cycle 107390 (97617510): ONCE array, 32-byte rows: tiles ready at intervals of 128 128 128 128 128 128 128 cycles, every one 64 expected
    BENCH FAIL [tileport] cycle 26861 (24416649): LATE-RELEASE array, 16-byte rows: 1 of 8 tiles ready 3001 cycles after ENABLE was written, none since cycle 23987: the drain stopped, tile_ready 01, 448 rows waiting
 
-``make tile-store-bench`` runs the tile store alone against seven arrays in 30 runs, checking every read's data and,
+``make tile-store-bench`` runs the tile store alone against six arrays in 30 runs, checking every read's data and,
 for three arrays with no gaps, every tile interval at 64. On release 1.8's tile store the hold and late arrays stop
 the drain after one tile and the once array gets 128-cycle tiles; on ``06a86ae`` the ``short`` array reads a wrong row
 (HR-1 below). The late array gets 65-cycle tiles on the new RTL, since each of its releases with a read delays the
